@@ -14,6 +14,26 @@ source constraints/interface_learner.sdc
 source constraints/interface_ahb.sdc
 source constraints/interface_test.sdc
 source constraints/resets.sdc
+
+# In the test modes the tester drives the functional ports on scan_clk: all
+# of them in shift, the AHB bus in capture. The interface files above time
+# them on their functional clocks here, so they are timed on scan_clk as
+# well, with the test budgets, so that hold repair sees those arcs too
+# (run 03 left ahb_hresetn into the orx reset synchronizer at -30 ps in
+# shift and ahb_haddr at -5 ps in capture).
+set test_outside [at_mean_arrival scan_clk]
+foreach {ports budget} [list \
+    [get_ports {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}] 2200 \
+    [get_ports {rx_valid rx_i[*] rx_q[*] lrn_ready}] 2000] {
+  set_input_delay {*}$test_outside -add_delay -max $budget $ports
+  set_input_delay {*}$test_outside -add_delay -min 0 $ports
+}
+foreach {ports budget} [list \
+    [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}] 2200 \
+    [get_ports {tone_valid tone_i[*] tone_q[*] lrn_valid lrn_i[*] lrn_q[*]}] 2000] {
+  set_output_delay {*}$test_outside -add_delay -max $budget $ports
+  set_output_delay {*}$test_outside -add_delay -min 0 $ports
+}
 source constraints/crossings.sdc
 
 # The flow leaves scan_en free so that shift paths get hold repair. A chain

@@ -94,7 +94,14 @@ module ref_gen (
   logic signed [24:0] scaled_high;
   logic signed [31:0] scaled;
 
-  assign amp = (step_cycle[5] | step_cycle[6]) ? amp1 : amp0;
+  // The amplitude is selected one cycle ahead and registered, so that the
+  // multiplier starts from a register on the ungated clock: selected in the
+  // same cycle, from the configuration registers' gated clock, the path
+  // missed 1 GHz at SS by 0.5 ps after routing. Cycles 5 and 6 use amp1, as
+  // before.
+  always_ff @(posedge clk) begin
+    amp <= (step_cycle[4] | step_cycle[5]) ? amp1 : amp0;
+  end
   assign sine_value = sine;
   assign amp_low = {1'b0, amp[7:0]};
   assign amp_high = {1'b0, amp[15:8]};

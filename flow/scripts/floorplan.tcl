@@ -24,18 +24,20 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The bounding box is 1.3 times as wide as it is high, and its northeast
-# corner is notched by 35% of the width and 40% of the height. The core is
-# the die shrunk by the margin on every edge, the notch's edges too, so the
-# core area for height h is 1.118 h^2 - 4.6 m h + 4 m^2.
-set utilization 0.53
+# The outline is fixed with the RTL. It was derived once, in the Outline
+# section of the physical design document, from the netlist frozen for the
+# first full pass: a box 1.3 times as wide as it is high, its northeast
+# corner notched by 35% of the width and 40% of the height, sized so that
+# cells and macros filled 53% of the core. A later netlist keeps it, so that
+# a small change does not move the die; its utilization is reported below.
 set margin 2.16
 set grid 1.08
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set a [expr {1.3 * (1.0 - 0.35 * 0.40)}]
-set b [expr {-2.0 * $margin * 2.3}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+set width 223.56
+set height 171.72
+set notch_width 77.76
+set notch_height 69.12
+set inner_x [expr {$width - $notch_width}]
+set inner_y [expr {$height - $notch_height}]
 
 # The east arm stacks two tiers of capture macros south of the notch with a
 # routing corridor between them, which sets a least height.
@@ -45,16 +47,8 @@ set cap_height [expr {double([$cap_master getHeight]) / $dbu}]
 set corridor_min 6.48
 set height_min [expr {(2 * $cap_height + 2 * $margin + $corridor_min + 2 * $grid) / 0.6}]
 if {$height < $height_min} {
-  puts "Floorplan: height [format %.1f $height] um from utilization is below the east arm's [format %.1f $height_min] um"
-  set height $height_min
+  error "Floorplan: the fixed height $height um is below the east arm's [format %.1f $height_min] um"
 }
-
-set height [expr {ceil($height / $grid) * $grid}]
-set width [expr {round(1.3 * $height / $grid) * $grid}]
-set notch_width [expr {round(0.35 * $width / $grid) * $grid}]
-set notch_height [expr {round(0.40 * $height / $grid) * $grid}]
-set inner_x [expr {$width - $notch_width}]
-set inner_y [expr {$height - $notch_height}]
 
 set die [list 0 0 $width 0 $width $inner_y $inner_x $inner_y $inner_x $height 0 $height]
 set core [list $margin $margin \
@@ -67,8 +61,8 @@ initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
 set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - $notch_width * $notch_height}]
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.0f um2 (target %.0f), box %.2f x %.2f um, notch %.2f x %.2f um" \
-  $cell_area $macro_area $core_area $core_target $width $height $notch_width $notch_height]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.0f um2 (%.1f%% utilization), box %.2f x %.2f um, notch %.2f x %.2f um" \
+  $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $width $height $notch_width $notch_height]
 
 # Grid snapping: sites are 0.054 um from the core origin. Macros go on
 # every eighth row (2.16 um), where the rows meet the 0.048 um M4 tracks
