@@ -385,19 +385,37 @@ reset.
      - the AHB slave, ``SCRATCH``, both bridge legs, ``irq``
      - the DSP and ORx registers
 
-The minimum lengths cover the far copies: a reset reaches the far side of
-each element it shares through a two-flop synchronizer, which asserts within
-three far-clock edges and then needs one edge to clear, so ``dsp_rst_n`` and
-``orx_rst_n`` need 4 ``hclk`` cycles (16 ns) for their bridge legs and we
-ask for 20 ns.
+A reset reaches the far side of each element it shares through a two-flop
+synchronizer. For a bridge leg that far side is in the ``hclk`` domain, and
+its timing is as follows, with ``hclk`` edges counted from the fall or rise
+of ``dsp_rst_n`` or ``orx_rst_n``:
+
+- The leg goes into reset at edge 2, or at edge 3 when edge 1 comes so close
+  to the fall that its flop settles at the old level. From then on
+  ``HW_STATUS`` shows the leg in reset and a new access to it gets ERROR.
+- At the next edge the leg clears its AHB side and ends a waiting access
+  with ERROR.
+- An access that the leg has answered by the edge at which it goes into
+  reset still ends with OKAY. The leg registers the answer and the slave
+  then registers ``ahb_hreadyout``, so the data phase ends two edges after
+  the answer. The last OKAY therefore ends by edge 4 (edge 5 with a late
+  synchronizer), and an access in progress at the fall that ends later ends
+  with ERROR.
+- The leg leaves reset at edge 2 or 3 after the pin rises.
+
+The minimum lengths cover these far copies. The pin is held low until the
+leg has gone into reset and cleared, which takes three edges and one more,
+so ``dsp_rst_n`` and ``orx_rst_n`` need 4 ``hclk`` cycles (16 ns) for their
+bridge legs and we ask for 20 ns. The copies in the ``dsp_clk`` and
+``orx_clk`` domains are faster.
 
 While the logic behind a port is in reset, the port accepts nothing. The rx
 port drops and counts samples, ``lrn_valid`` stays low and ``tone_valid``
 stays low. An AHB access to a bridge leg whose far side is in reset, or whose
 far side is reset while the access waits, ends with an ERROR response. An AHB
 access in the first ``hclk`` cycle after ``ahb_hresetn`` rises is served.
-Note that after ``dsp_rst_n`` or ``orx_rst_n`` rises, its bridge leg leaves
-reset about three ``hclk`` cycles later, and accesses before then get ERROR.
+Note that a bridge leg leaves reset a few ``hclk`` cycles after ``dsp_rst_n``
+or ``orx_rst_n`` rises, as given above, and accesses before then get ERROR.
 ``HW_STATUS`` shows when each leg is ready.
 
 AHB-Lite slave

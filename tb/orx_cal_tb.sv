@@ -1190,6 +1190,16 @@ module orx_cal_tb;
     model_reset();
   endfunction
 
+  // Minimum reset lengths and bridge leg timing, from the Interface
+  // specification, section Clocks, modes and resets. Simulation has no
+  // metastability, so a leg always goes into reset at the earlier of its two
+  // possible edges.
+  localparam real DSP_RESET_MIN_NS = 20.0;
+  localparam real ORX_RESET_MIN_NS = 20.0;
+  localparam int  AHB_RESET_MIN_CYCLES = 3;
+  localparam int  LEG_RESET_EDGES = 2;
+  localparam int  LEG_ANSWER_EDGES = 2;
+
   task automatic pulse_dsp_reset(real width_ns);
     #($urandom_range(0, 999) * 0.001);
     dsp_rst_n = 1'b0;
@@ -1734,7 +1744,7 @@ module orx_cal_tb;
     commit_live(set, "coefficients before the resets");
 
     // dsp_rst_n alone
-    pulse_dsp_reset(20.0);
+    pulse_dsp_reset(DSP_RESET_MIN_NS);
     first_cycle_access(1'b0, DSP_CTRL, '0, 1'b0, "DSP access in the first cycle after dsp_rst_n",
                        reply);
     legs_ready("after dsp_rst_n");
@@ -1762,7 +1772,7 @@ module orx_cal_tb;
     reg_write(DSP_CTRL, 32'h1);
     reg_write(LOOP_DELAY, 32'd77);
     reg_write(DSP_IRQ_EN, 32'h5);
-    pulse_orx_reset(20.0);
+    pulse_orx_reset(ORX_RESET_MIN_NS);
     first_cycle_access(1'b0, ORX_CTRL, '0, 1'b0, "ORx access in the first cycle after orx_rst_n",
                        reply);
     legs_ready("after orx_rst_n");
@@ -1792,31 +1802,31 @@ module orx_cal_tb;
     if (irq !== 1'b1)
       fail("irq low with the DSP interrupt level high");
 
-    pulse_ahb_reset(3);
+    pulse_ahb_reset(AHB_RESET_MIN_CYCLES);
     first_cycle_access(1'b0, SCRATCH, '0, 1'b1, "local read in the first cycle after ahb_hresetn",
                        reply);
     if (reply.rdata !== 32'h0 || reply.waits != 0)
       fail($sformatf("SCRATCH after ahb_hresetn: %h after %0d wait states", reply.rdata,
                      reply.waits));
-    pulse_ahb_reset(3);
+    pulse_ahb_reset(AHB_RESET_MIN_CYCLES);
     first_cycle_access(1'b0, LOOP_DELAY, '0, 1'b1, "DSP read in the first cycle after ahb_hresetn",
                        reply);
     if (reply.rdata !== 32'd77)
       fail($sformatf("LOOP_DELAY after ahb_hresetn reads %h", reply.rdata));
     data = $urandom;
-    pulse_ahb_reset(3);
+    pulse_ahb_reset(AHB_RESET_MIN_CYCLES);
     first_cycle_access(1'b1, FREQ1, data, 1'b1, "ORx write in the first cycle after ahb_hresetn",
                        reply);
     reg_check(FREQ1, '1, data, "FREQ1 written in the first cycle after ahb_hresetn");
     data = $urandom;
-    pulse_ahb_reset(3);
+    pulse_ahb_reset(AHB_RESET_MIN_CYCLES);
     first_cycle_access(1'b1, SCRATCH, data, 1'b1, "local write in the first cycle after ahb_hresetn",
                        reply);
     reg_check(SCRATCH, '1, data, "SCRATCH written in the first cycle after ahb_hresetn");
     @(posedge bus_clk);
     #(AHB_DRIVE_NS);
     ahb_hresetn = 1'b0;
-    repeat (2) @(posedge bus_clk);
+    repeat (AHB_RESET_MIN_CYCLES - 1) @(posedge bus_clk);
     #(AHB_DRIVE_NS);
     if (irq !== 1'b0)
       fail("irq high during ahb_hresetn");
@@ -1859,8 +1869,9 @@ module orx_cal_tb;
       reg_write(ACC_CTRL, 32'h1);
       wait_bus($urandom_range(0, 400));
 
-      // dsp_rst_n and orx_rst_n for 20 ns; ahb_hresetn for 3 cycles in the
-      // first round and 5 cycles, released with the others, in the second
+      // dsp_rst_n and orx_rst_n at their minimum; ahb_hresetn at its minimum
+      // in the first round and for 5 cycles, released with the others, in the
+      // second
       @(posedge bus_clk);
       #(AHB_DRIVE_NS);
       dsp_rst_n = 1'b0;
@@ -1869,12 +1880,12 @@ module orx_cal_tb;
       ready_mode = READY_HIGH;
       fork
         begin
-          #(20.0);
+          #(DSP_RESET_MIN_NS);
           dsp_rst_n = 1'b1;
           orx_rst_n = 1'b1;
         end
       join_none
-      repeat (round == 0 ? 3 : 5) @(posedge bus_clk);
+      repeat (round == 0 ? AHB_RESET_MIN_CYCLES : 5) @(posedge bus_clk);
       #(AHB_DRIVE_NS);
       ahb_hresetn = 1'b1;
       if (round == 0) begin
@@ -1905,10 +1916,6 @@ module orx_cal_tb;
   localparam int SWEEP_ORX = 1;
   localparam int SWEEP_AHB = 2;
 
-  // The leg sees a reset at the second hclk edge after the pin falls, since
-  // simulation has no metastability, and the response ends two edges later.
-  // An access that ends OKAY more than four cycles after the fall was still
-  // waiting when its leg went into reset, where it must end with ERROR.
   realtime sweep_fall = 0.0;
 
   task automatic sweep_pulse(int kind, int delay_cycles);
@@ -1918,17 +1925,17 @@ module orx_cal_tb;
     case (kind)
       SWEEP_DSP: begin
         dsp_rst_n = 1'b0;
-        #(20.0);
+        #(DSP_RESET_MIN_NS);
         dsp_rst_n = 1'b1;
         dsp_reset_applied();
       end
       SWEEP_ORX: begin
         orx_rst_n = 1'b0;
-        #(20.0);
+        #(ORX_RESET_MIN_NS);
         orx_rst_n = 1'b1;
         resync_window = 4096;
       end
-      default: pulse_ahb_reset(3);
+      default: pulse_ahb_reset(AHB_RESET_MIN_CYCLES);
     endcase
   endtask
 
@@ -1942,6 +1949,7 @@ module orx_cal_tb;
     int okay;
     int error;
     int lost;
+    real okay_limit_ns;
     bring_up();
     reg_write(ORX_CTRL, 32'h2);
     ready_mode = READY_HIGH;
@@ -1952,6 +1960,10 @@ module orx_cal_tb;
     okay = 0;
     error = 0;
     lost = 0;
+
+    // An access that ends OKAY later than this after the fall was still
+    // waiting when its leg went into reset, where it must end with ERROR.
+    okay_limit_ns = real'(LEG_RESET_EDGES + LEG_ANSWER_EDGES) * hclk_period_ns;
 
     for (int kind = 0; kind < 3; kind++) begin
       for (int target = 0; target < 3; target++) begin
@@ -1970,7 +1982,7 @@ module orx_cal_tb;
               fail($sformatf("%s at cycle %0d of an access to %h: no response", kinds[kind], delay,
                              targets[target]));
             if (kind != SWEEP_AHB && !reply.lost && !reply.error
-                && reply.ended - sweep_fall > 4.0 * hclk_period_ns + 0.01)
+                && reply.ended - sweep_fall > okay_limit_ns + 0.01)
               fail($sformatf("%s at cycle %0d of an access to %h: OKAY %0.1f ns after the fall",
                              kinds[kind], delay, targets[target], reply.ended - sweep_fall));
             if (reply.lost)
@@ -2309,14 +2321,14 @@ module orx_cal_tb;
     capture_arm();
     capture_start_aligned(mark);
     wait_bus(60);
-    pulse_orx_reset(20.0);
+    pulse_orx_reset(ORX_RESET_MIN_NS);
     legs_ready("after orx_rst_n in a capture");
     reg_write(ORX_CTRL, 32'h2);
     expect_capture_error(2, "orx_rst_n during a capture", status);
     check_capture_stop(mark, int'(status[20:8]), "orx_rst_n during a capture");
     check_not_accumulated("orx_rst_n during a capture");
     capture_arm();
-    pulse_orx_reset(20.0);
+    pulse_orx_reset(ORX_RESET_MIN_NS);
     legs_ready("after orx_rst_n while armed");
     reg_write(ORX_CTRL, 32'h2);
     expect_capture_error(2, "orx_rst_n while armed", status);
@@ -2513,7 +2525,7 @@ module orx_cal_tb;
     reg_write(DSP_IRQ_EN, 32'h0);
 
     // RX_DROP through a DSP reset under traffic
-    pulse_dsp_reset(20.0);
+    pulse_dsp_reset(DSP_RESET_MIN_NS);
     legs_ready("after dsp_rst_n");
     reg_read(RX_DROP_COUNT, data);
     if (data == 0)
