@@ -470,14 +470,20 @@ Address map
    * - 0x4000 to 0x7FFF
      - capture buffer, sample ``s`` at ``0x4000 + 4*s``, read and write
      - DSP bridge leg
-   * - 0x8000 to 0xBFFF
-     - inactive accumulation buffer, read only
+   * - 0x8000 to 0x83FF
+     - inactive accumulation buffer, entries 0 to 63, read only
      - DSP bridge leg
 
 Addresses not listed in the tables below get ERROR. In the accumulation
 window entry ``k`` (0 to 63) sits at ``0x8000 + 16*k``: real [31:0] at +0,
 real [63:32] at +4, imaginary [31:0] at +8 and imaginary [63:32] at +12.
-Entries from ``SUMS`` to 63 are never written by the accumulator.
+Entries from ``SUMS`` to 63 are never written by the accumulator, so they
+read back whatever their memory words hold.
+
+Nothing from 0x8400 to 0xBFFF is mapped, so addresses beyond entry 63 never
+alias an entry. A read or a write there ends with ERROR, as does every write
+from 0x8000 to 0x83FF. None of these accesses reaches the DSP bridge leg,
+and entries 0 to 63 keep their contents.
 
 Local registers
 ~~~~~~~~~~~~~~~

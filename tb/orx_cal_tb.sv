@@ -2417,6 +2417,41 @@ module orx_cal_tb;
     reg_write(addr, '0);
   endtask
 
+  // Nothing beyond entry 63 is mapped, and the whole window is read only.
+  // Accesses there must end with ERROR and leave entries 0 to 63 as they were.
+  task automatic check_beyond_entries();
+    word_t snapshot[256];
+    word_t data;
+    logic [15:0] addr;
+    int changed;
+    for (int position = 0; position < 256; position++)
+      reg_read(ACC_BASE + 16'(4 * position), snapshot[position]);
+
+    for (int block = 0; block < 16; block++) begin
+      addr = ACC_BASE + 16'(1024 * block) + 16'(4 * $urandom_range(0, 255));
+      if (block > 0)
+        expect_error(1'b0, addr, 3'd2, $sformatf("read of %h beyond entry 63", addr));
+      expect_error(1'b1, addr, 3'd2, $sformatf("write of %h in the accumulation window", addr));
+    end
+    expect_error(1'b0, ACC_BASE + 16'h0400, 3'd2, "read of the first word beyond entry 63");
+    expect_error(1'b1, ACC_BASE + 16'h0400, 3'd2, "write of the first word beyond entry 63");
+    expect_error(1'b0, 16'hBFFC, 3'd2, "read of the last word of the accumulation window");
+    expect_error(1'b1, 16'hBFFC, 3'd2, "write of the last word of the accumulation window");
+
+    changed = 0;
+    for (int position = 0; position < 256; position++) begin
+      reg_read(ACC_BASE + 16'(4 * position), data);
+      if (data !== snapshot[position]) begin
+        changed++;
+        if (changed <= 4)
+          fail($sformatf("accumulation entry %0d, word %0d: %h after the accesses, %h before",
+                         position / 4, position % 4, data, snapshot[position]));
+      end
+    end
+    if (changed > 4)
+      fail($sformatf("%0d words of entries 0 to 63 changed by accesses beyond entry 63", changed));
+  endtask
+
   task automatic test_registers();
     word_t set[MAX_BASIS];
     word_t data;
@@ -2504,6 +2539,7 @@ module orx_cal_tb;
     reg_write(DSP_IRQ_EN, 32'h8);
     reg_write(DSP_CTRL, 32'h1);
     reg_write(LOOP_DELAY, 32'd4090);
+    write_reference(random_tones(16'h4000, 16'h4000));
     capture_arm();
     capture_start_aligned(mark);
     capture_wait_end(status);
@@ -2513,6 +2549,14 @@ module orx_cal_tb;
     reg_check(DSP_IRQ, '1, 32'h8, "DSP_IRQ after clearing CAP_DONE");
     reg_write(DSP_IRQ, 32'h8);
     reg_check(DSP_IRQ, '1, 32'h0, "DSP_IRQ after clearing ACC_DONE");
+
+    // the accumulation window beyond entry 63, with the short sums inactive
+    model_accumulate(mark, 4090, ref_cfg);
+    swap_buffers("before the accesses beyond entry 63");
+    check_sums("short capture at D = 4090");
+    check_beyond_entries();
+
+    // CAP_ERROR by an abort
     reg_write(DSP_IRQ_EN, 32'h4);
     capture_arm();
     reg_write(CAP_CTRL, 32'h2);
