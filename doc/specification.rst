@@ -99,12 +99,50 @@ are ``2*TAPS`` basis functions and coefficients, and
      - 44
      - 4096 x 44 cycles = 180 us
 
-The first synthesis of the whole block at ``TAPS`` = 3 gave 87,216 cells,
-against about 50,000 planned, with the equalizer and the accumulator each
-larger than their estimates. ``TAPS`` = 2 comes nearest to the plan, so we
-build with 2. The block is still above the planned size at 2, and we neither
-pad nor cut it to reach a number. The counts by unit are kept with the run
-records.
+The block has 77,621 synthesized cells at ``TAPS`` = 2, as counted on the
+first full pass. The plan put it at about 50,000 cells, an estimate made
+before any RTL existed, and we neither pad nor cut the design to reach that
+number.
+
+The first synthesis, at ``TAPS`` = 3, gave 87,216 cells. The equalizer, the
+accumulator and the tone generator each came out at about twice their
+estimates, mainly because the multipliers map to fast but large adder trees
+and the basis and tone paths carry more pipeline registers than the estimate
+allowed.
+
+.. list-table:: Cells by unit at ``TAPS`` = 3, first synthesis
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+     - Synthesized
+   * - Equalizer, with its ``basis_gen``
+     - 20,000
+     - 37,830
+   * - Basis accumulator
+     - 12,000
+     - 25,959
+   * - Tone generator
+     - 9,000
+     - 16,410
+   * - Registers and bridge, with the rx input
+     - 5,000
+     - 4,038
+   * - Sample FIFO
+     - 1,500
+     - 1,887
+   * - Capture buffer, without its macros
+     - 2,000
+     - 969
+   * - Clocking
+     - 300
+     - 132
+
+``TAPS`` sets only the number of equalizer multipliers, the depth of the
+delay lines and the number of sums. Going to 2 takes one complex multiplier
+out of the equalizer, which drops to 28,855 cells, while the other units stay
+about as they are. That comes nearest to the estimate, so we build with 2.
+The synthesis statistics behind these counts are quoted in the run records.
 
 Rates and latency
 -----------------
