@@ -10,8 +10,12 @@ corner, the equalizer fills the south-centre above the learner pins, and the
 accumulator with its four macros sits in the west-centre beside the AHB slave.
 
 The flow is ORFS for synthesis and our own OpenROAD scripts after it, in
-``flow/``. Every size below is computed by ``flow/scripts/floorplan.tcl`` from
-the synthesized netlist, so the figures quoted are those of the current RTL.
+``flow/``. The outline below was derived once, from the netlist of the RTL
+frozen for the first full pass, and is now fixed with the RTL:
+``flow/scripts/floorplan.tcl`` takes its box and notch as constants, so that a
+small netlist change does not move the die. The floorplan log reports the
+utilization that a new netlist gives in that outline (52.7% for the closure
+RTL). The sizes of macro slots and channels are still computed by the script.
 
 Outline
 -------
@@ -26,7 +30,7 @@ a box of height ``h`` the core area is therefore
    A(h) = (1.3h - 2m)(h - 2m) - (0.35 \cdot 1.3h)(0.4h)
         = 1.118\,h^2 - 4.6\,m\,h + 4m^2
 
-and ``h`` is chosen so that cells and macros fill 53% of it. The cell area
+and ``h`` was chosen so that cells and macros filled 53% of it. The cell area
 counts every flop at the size of its scan twin, since the swap follows the
 floorplan directly. All corners of the outline lie on a 1.08 um grid, which is
 a whole number of sites (0.054 um) and rows (0.27 um).
@@ -36,7 +40,7 @@ a whole number of sites (0.054 um) and rows (0.27 um).
 
    * - Quantity
      - Value
-   * - Cell area after the scan swap
+   * - Cell area after the scan swap (frozen netlist of the first full pass)
      - 9,940 um\ :sup:`2`
    * - Macro area (16 x 351 + 4 x 234)
      - 6,554 um\ :sup:`2`
@@ -52,8 +56,9 @@ a whole number of sites (0.054 um) and rows (0.27 um).
 The east arm sets a least height as well: two tiers of 42 um macros and a
 corridor of at least 6.48 um between them must fit in the 60% of the height
 south of the notch. With the margins and the 2.16 um macro grid that asks for
-``h`` of at least 161.6 um. The current RTL is above that, so utilization
-alone sets the size.
+``h`` of at least 161.6 um. The fixed outline is above that, so utilization
+alone set the size. The specification limits the die area (the bounding box) to 38,400
+um\ :sup:`2`, which this box (38,390 um\ :sup:`2`) meets.
 
 Macros
 ------

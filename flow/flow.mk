@@ -35,7 +35,7 @@ FLOW_OPENROAD = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(F
 flow_stage = mkdir -p $(FLOW_LOGS) && $(FLOW_OPENROAD) $(FLOW_DIR)/scripts/$(1).tcl > $(FLOW_LOGS)/$(2).log 2>&1 \
 	|| { tail -20 $(FLOW_LOGS)/$(2).log; exit 1; }
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-ci flow-report flow-feed
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-ci flow-report flow-feed
 
 # synthesis, which reads no constraints but the clock period in config.mk
 $(FLOW_RESULTS)/1_synth.v: $(FLOW_VERILOG) $(FLOW_DIR)/config.mk
@@ -77,15 +77,18 @@ $(FLOW_RESULTS)/3_4_dpl.odb: $(FLOW_RESULTS)/3_3_scan_stitch.odb $(FLOW_SDC) $(F
 
 flow-place: $(FLOW_RESULTS)/3_4_dpl.odb
 
-$(FLOW_RESULTS)/4_0_tree.odb: $(FLOW_RESULTS)/3_4_dpl.odb $(FLOW_SDC) $(FLOW_CONSTRAINTS) $(FLOW_DIR)/scripts/cts_tree.tcl
+$(FLOW_RESULTS)/4_0_tree.odb: $(FLOW_RESULTS)/3_4_dpl.odb $(FLOW_SDC) $(FLOW_CONSTRAINTS) $(FLOW_DIR)/scripts/cts_tree.tcl \
+		$(FLOW_DIR)/scripts/macro_clocks.tcl $(FLOW_DIR)/scripts/common.tcl
 	$(call flow_stage,cts_tree,4_0_tree)
 
-$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/4_0_tree.odb $(FLOW_DIR)/scripts/cts.tcl
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/4_0_tree.odb $(FLOW_SDC) $(FLOW_CONSTRAINTS) $(FLOW_DIR)/scripts/cts.tcl \
+		$(FLOW_DIR)/scripts/common.tcl
 	$(call flow_stage,cts,4_1_cts)
 
 flow-cts: $(FLOW_RESULTS)/4_1_cts.odb
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_SDC) $(FLOW_CONSTRAINTS) $(FLOW_DIR)/scripts/grt.tcl $(FLOW_DIR)/scripts/macro_clocks.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_SDC) $(FLOW_CONSTRAINTS) $(FLOW_DIR)/scripts/grt.tcl \
+		$(FLOW_DIR)/scripts/common.tcl
 	$(call flow_stage,grt,5_1_grt)
 
 # Detailed routing is half the flow's time, so it gets twelve threads; the
@@ -94,7 +97,17 @@ $(FLOW_RESULTS)/5_2_route.odb: FLOW_THREADS := 12
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_DIR)/scripts/drt.tcl
 	$(call flow_stage,drt,5_2_route)
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_DIR)/scripts/final.tcl
+# Hold misses that routing leaves get delay cells on the routed database,
+# and only their nets are routed again; with none, the database passes
+# unchanged. Same thread count as detailed routing.
+$(FLOW_RESULTS)/5_3_eco.odb: FLOW_THREADS := 12
+$(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_SDC) $(FLOW_CONSTRAINTS) $(FLOW_DIR)/scripts/eco.tcl \
+		$(FLOW_DIR)/scripts/common.tcl
+	$(call flow_stage,eco,5_3_eco)
+
+flow-eco: $(FLOW_RESULTS)/5_3_eco.odb
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_DIR)/scripts/final.tcl
 	$(call flow_stage,final,6_final)
 
 # The kit's stream-out merges the cells' layouts into the DEF; the macros

@@ -20,13 +20,16 @@ source constraints/resets.sdc
 # them on their functional clocks here, so they are timed on scan_clk as
 # well, with the test budgets, so that hold repair sees those arcs too
 # (run 03 left ahb_hresetn into the orx reset synchronizer at -30 ps in
-# shift and ahb_haddr at -5 ps in capture).
+# shift and ahb_haddr at -5 ps in capture). The inputs' hold gets 25 ps
+# more than the test budget: on run 03 the placement estimate read the
+# synchronizer's path 26 ps better than the routed extraction did, since
+# the trees' skew in shift moves after routing.
 set test_outside [at_mean_arrival scan_clk]
 foreach {ports budget} [list \
     [get_ports {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}] 2200 \
     [get_ports {rx_valid rx_i[*] rx_q[*] lrn_ready}] 2000] {
   set_input_delay {*}$test_outside -add_delay -max $budget $ports
-  set_input_delay {*}$test_outside -add_delay -min 0 $ports
+  set_input_delay {*}$test_outside -add_delay -min -25 $ports
 }
 foreach {ports budget} [list \
     [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}] 2200 \

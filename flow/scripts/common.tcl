@@ -95,3 +95,72 @@ proc polygon_points {polygon} {
   }
   return $points
 }
+
+# Buffers of a clock tree below a net, reached from it through buffers alone,
+# nearest first. A clock gate or any other cell ends the walk, so a net below
+# a gate is never among them.
+proc tree_buffers {root} {
+  set found {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      lappend found $inst
+      lappend pending $output
+    }
+  }
+  return $found
+}
+
+# Hold margin at the SRAMs
+# Before routing, the SRAM inputs get 20 ps more hold margin than the
+# registers. In run 03 the worst SRAM input (a capture bank's ce_in at FF)
+# read +13.8 ps with placement parasitics and -17.0 ps after extraction: the
+# register tree came out 14 ps faster and the SRAM's long clock wire 18 ps
+# slower than estimated. The routed ECO takes what is left. The clock's own
+# 8 ps of hold uncertainty is kept, since a pin's value replaces it.
+proc macro_hold_margin {} {
+  global macro_masters
+  foreach master $macro_masters {
+    foreach inst [instances_of $master] {
+      foreach pin {clk wclk rclk} {
+        if {[$inst findITerm $pin] ne "NULL"} {
+          set_clock_uncertainty -hold 28 [get_pins [$inst getName]/$pin]
+        }
+      }
+    }
+  }
+}
+
+# Constraints with the trees built
+# The parasitics are estimated before the constraints are read, as sign-off
+# reads its SPEF first, so that the port budgets count from this layout's
+# mean clock arrival. The clocks alone come first, so that the estimate
+# knows the clock nets.
+proc read_timing {sdc} {
+  global platform_dir
+  if {![llength [all_clocks]]} {
+    uplevel #0 {
+      set sdc_mode flow
+      source constraints/clocks.sdc
+    }
+  }
+  source $platform_dir/setRC.tcl
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+
+  set ::clock_tree_built 1
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer M5
+}

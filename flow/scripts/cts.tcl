@@ -5,10 +5,8 @@ read_stage 4_0_tree
 # Timing with the trees
 # The port budgets count from the mean arrival at the registers once the
 # tree is built, so the constraints are read again.
-set ::clock_tree_built 1
-read_constraints flow/orx_cal_flow.sdc
-set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
+read_timing flow/orx_cal_flow.sdc
+macro_hold_margin
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement

@@ -1,4 +1,4 @@
-# Clock trees: the three domain trees below their roots, macros on the leaves
+# Clock trees: the domain trees, port buffers, SRAM clocks and shift balance
 source flow/scripts/common.tcl
 read_views
 read_stage 3_4_dpl
@@ -14,7 +14,7 @@ set_wire_rc -clock -layer M5
 # flops, and it delays the roots' own flops to the trees' latency, which
 # breaks their enable paths into the root clock gates. Both are taken off
 # here: the roots' flops go back on the port nets, and each SRAM gets a
-# buffer of its own beside a leaf buffer.
+# buffer of its own on the tree net that matches the registers' latency.
 set block [ord::get_db_block]
 set held_pins {}
 foreach inst [$block getInsts] {
@@ -84,111 +84,83 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -macro_clustering_size 4 -macro_clustering_max_diameter 30 \
   -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
-# Leaf buffers below a root: tree buffers that drive flop clock pins
-proc leaf_buffers {root} {
-  set leaves {}
-  set pending [list $root]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output eq "NULL"} {
-          continue
-        }
-        foreach load [$output getITerms] {
-          if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"
-              && ![string match ICG* [[[$load getInst] getMaster] getName]]} {
-            lappend leaves $inst
-            break
-          }
-        }
-        lappend pending $output
-      }
-    }
-  }
-  return $leaves
-}
-
-set macro_buffers 0
+# Root flops and clock ports
+# The roots' own flops go back on their port nets. Each clock port then
+# drives a single strong buffer beside the root, which feeds the root's clock
+# gate and, on a short branch of the same net, the root's flops.
+set macro_pins {}
 foreach {inst pin} $held_pins net $held_nets {
-  set iterm [$inst findITerm $pin]
   if {[in_clock_root [$inst getName]]} {
-    $iterm connect $net
-    continue
+    [$inst findITerm $pin] connect $net
+  } else {
+    lappend macro_pins $inst $pin $net
   }
+}
 
-  # Beside the nearest leaf buffer, on the same input net
-  set box [$iterm getBBox]
-  set pin_x [$box xCenter]
-  set pin_y [$box yCenter]
-  set nearest ""
-  set best 0
-  foreach leaf [leaf_buffers $net] {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $leaf
-      set best $distance
+foreach {root port} {u_occ_dsp dsp_clk u_occ_orx orx_clk u_hclk_mux hclk} {
+  set loads {}
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
   }
-  set input [[$nearest findITerm A] getNet]
-  set name macro_clkbuf_[incr macro_buffers]
-  set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $output
-  $iterm connect $output
-  $buffer setLocation [expr {$pin_x - 2000}] $pin_y
-  $buffer setPlacementStatus PLACED
-  puts "Macro clock: [$inst getName]/$pin from $name beside [$nearest getName], [expr {$best / 1000.0}] um away"
+  set gate $root/u_fast_gate/u_icg
+  if {$root eq "u_hclk_mux"} {
+    set gate $root/u_hclk_gate/u_icg
+  }
+  lassign [[$block findInst $gate] getLocation] x y
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $loads \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name clkbuf_port_$port -net_name ${port}_buffered
 }
+
+# Timing with the trees
+read_timing flow/orx_cal_flow.sdc
+
+source flow/scripts/macro_clocks.tcl
+hang_macro_clocks $macro_pins
+
 # Shift balance
 # In shift every register runs on scan_clk through all three roots, which
 # lie apart on the die, so the nearer roots see scan_clk earlier. Each
 # root's scan branch is padded with buffers beside its scan gate until the
-# three domains' mean latencies agree. The functional branches are not
-# touched.
-set ::clock_tree_built 1
-read_constraints flow/orx_cal_flow.sdc
-set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
-
-proc shift_latencies {} {
+# midpoints of the three domains' latency ranges agree, which keeps the
+# spread over all of them at the widest domain's own. The functional
+# branches are not touched.
+proc shift_ranges {} {
   estimate_parasitics -placement
   set latencies [::clock_arrival::latencies]
-  set sums {dsp_clk 0.0 orx_clk 0.0 hclk 0.0}
-  set counts {dsp_clk 0 orx_clk 0 hclk 0}
+  set ranges {}
   dict for {pin corners} [dict get $latencies scan_clk] {
+    set time [expr {[dict get $corners ss] * 1e12}]
     foreach domain {dsp_clk orx_clk hclk} {
-      if {[dict exists $latencies $domain $pin]} {
-        dict incr counts $domain
-        dict set sums $domain [expr {[dict get $sums $domain] + [dict get $corners ss]}]
+      if {![dict exists $latencies $domain $pin]} {
+        continue
       }
+      if {![dict exists $ranges $domain]} {
+        dict set ranges $domain [list $time $time]
+      }
+      lassign [dict get $ranges $domain] low high
+      dict set ranges $domain [list [expr {min($low, $time)}] [expr {max($high, $time)}]]
     }
   }
-  set means {}
-  foreach domain {dsp_clk orx_clk hclk} {
-    dict set means $domain [expr {[dict get $sums $domain] / [dict get $counts $domain] * 1e12}]
-  }
-  return $means
+  return $ranges
 }
 
 set scan_gates {dsp_clk u_occ_dsp orx_clk u_occ_orx hclk u_hclk_mux}
+set pad_delay 25.0
 set pads 0
+set ranges [shift_ranges]
 for {set round 0} {$round < 4} {incr round} {
-  set means [shift_latencies]
-  set target [tcl::mathfunc::max {*}[dict values $means]]
-  puts "Shift balance, round $round: [dict map {domain mean} $means {format %.1f $mean}] ps"
-  set added 0
-  dict for {domain mean} $means {
-    set count [expr {int(($target - $mean) / 20.0)}]
+  set middles [dict map {domain range} $ranges {expr {([lindex $range 0] + [lindex $range 1]) / 2.0}}]
+  set target [tcl::mathfunc::max {*}[dict values $middles]]
+  puts "Shift balance, round $round: [dict map {domain range} $ranges {format {%.1f to %.1f} {*}$range}] ps"
+
+  # A pad is added for a gap of 0.7 pads or more, so that no domain
+  # overshoots by more than 30% of a pad.
+  set added {}
+  dict for {domain middle} $middles {
+    set count [expr {int(($target - $middle) / $pad_delay + 0.3)}]
     if {$count < 1} {
       continue
     }
@@ -199,12 +171,24 @@ for {set round 0} {$round < 4} {incr round} {
         -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
         -buffer_name scan_pad_[incr pads]
     }
-    incr added $count
+    dict set added $domain $count
   }
-  if {!$added} {
+  if {![dict size $added]} {
     break
   }
+
+  # The pad's delay as measured on the padded domains
+  set before $middles
+  set ranges [shift_ranges]
+  set shifts {}
+  dict for {domain count} $added {
+    set range [dict get $ranges $domain]
+    lappend shifts [expr {(([lindex $range 0] + [lindex $range 1]) / 2.0 - [dict get $before $domain]) / $count}]
+  }
+  set pad_delay [expr {[tcl::mathop::+ {*}$shifts] / [llength $shifts]}]
+  puts "Shift balance: a pad measured [format %.1f $pad_delay] ps"
 }
+puts "Shift balance: $pads pads, [dict map {domain range} $ranges {format {%.1f to %.1f} {*}$range}] ps"
 
 global_connect
 detailed_placement

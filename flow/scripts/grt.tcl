@@ -2,14 +2,8 @@
 source flow/scripts/common.tcl
 read_views
 read_stage 4_1_cts
-set ::clock_tree_built 1
-read_constraints flow/orx_cal_flow.sdc
-set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
-
-source flow/scripts/macro_clocks.tcl
-rehang_macro_clocks
-detailed_placement
+read_timing flow/orx_cal_flow.sdc
+macro_hold_margin
 
 # The kit's own reduction of every layer's capacity
 set_global_routing_layer_adjustment M2-M7 0.25

@@ -1,12 +1,13 @@
 # Macro clocks at the registers' latency
-# The tree stage hangs each SRAM's clock buffer beside the nearest leaf, but
-# the capture banks stand 80 to 130 um from any leaf, and their clocks came
-# 100 ps after the flops'. Each buffer is moved to the tree net whose own
-# arrival, plus the wire to the buffer, best matches the median register,
-# with at most two macros on one tree net.
-# Sourced with the flow constraints read and clocks propagated.
+# Each SRAM clock pin gets a buffer of its own beside the pin, driven from
+# the tree net whose arrival, with the wire to the buffer and the buffer's
+# own delay, best matches the median register of dsp_clk. Candidates are the
+# buffers reached from the pin's own net before the tree through buffers
+# alone, so an SRAM never lands below a clock gate, and at most two macros
+# share one tree net. Sourced from the tree stage with the constraints read
+# again and the clocks propagated.
 
-# Latest arrival of a dsp_clk rise at a pin, in ps
+# Latest dsp_clk rise at a pin, in ps
 proc dsp_arrival {pin} {
   set latest ""
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -23,23 +24,30 @@ proc dsp_arrival {pin} {
   return $latest
 }
 
-# The SRAM clock pin that a macro clock buffer drives
-proc macro_pin {buffer} {
-  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-  error "[$buffer getName] drives no SRAM clock pin"
-}
-
 proc median {values} {
   set sorted [lsort -real $values]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
-proc rehang_macro_clocks {} {
+# Wire from a driver to the macro buffer, at 0.6 ps/um on the clock layers
+proc wire_delay {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  return [expr {0.6 * (abs($inst_x - $x) + abs($inst_y - $y)) / 1000.0}]
+}
+
+proc output_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "[$net getName] has no driver"
+}
+
+# held: a flat list of SRAM instance, clock pin name and the pin's net before the tree
+proc hang_macro_clocks {held} {
   set block [ord::get_db_block]
+  set db [ord::get_db]
   estimate_parasitics -placement
   sta::worst_slack_cmd max
 
@@ -56,83 +64,120 @@ proc rehang_macro_clocks {} {
   }
   set target [median $latencies]
 
-  # Buffers of the ungated dsp tree and their output arrivals. Only buffers
-  # reached from the root through buffers count, since a net below a clock
-  # gate would stop the SRAM with its registers.
+  # Candidate tree buffers of each net, with their output arrivals
   set candidates {}
-  set pending [list [$block findNet dsp_core_clk]]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set name [$inst getName]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
-          || [string match macro_clkbuf_* $name]} {
-        continue
-      }
-      set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL"} {
-        continue
-      }
-      lappend pending $output
-      set time [dsp_arrival [get_pins $name/Y]]
+  foreach {inst pin net} $held {
+    set name [$net getName]
+    if {[dict exists $candidates $name]} {
+      continue
+    }
+    set found {}
+    foreach buffer [tree_buffers $net] {
+      set time [dsp_arrival [get_pins [$buffer getName]/Y]]
       if {$time ne ""} {
-        lassign [$inst getLocation] x y
-        lappend candidates [list $inst $x $y $time]
+        lappend found [list $buffer $time]
       }
     }
+    if {![llength $found]} {
+      error "no tree buffer below $name carries dsp_clk"
+    }
+    dict set candidates $name $found
   }
 
-  # Each macro buffer's own delay, from its driver's output to the macro pin
-  # less the wire, is measured where it hangs and kept for the move. Wire is
-  # taken at 0.6 ps/um, and a second round measures again from the new nets.
-  for {set round 0} {$round < 2} {incr round} {
-    set loads {}
-    foreach buffer [$block getInsts] {
-      if {![string match macro_clkbuf_* [$buffer getName]]} {
-        continue
-      }
-      set name [$buffer getName]
-      set macro_pin [macro_pin $buffer]
-      lassign [$buffer getLocation] buffer_x buffer_y
-      set driver ""
-      foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      lassign [$driver getLocation] x y
-      set wire [expr {0.6 * (abs($x - $buffer_x) + abs($y - $buffer_y)) / 1000.0}]
-      set own [expr {[dsp_arrival $macro_pin] - [dsp_arrival [get_pins [$driver getName]/Y]] - $wire}]
+  # One buffer beside each pin, away from the macro's edge
+  set macro_buffers {}
+  set count 0
+  foreach {inst pin net} $held {
+    set iterm [$inst findITerm $pin]
+    set box [$iterm getBBox]
+    set macro_box [$inst getBBox]
+    set x [expr {[$box xCenter] - 2000}]
+    if {2 * [$box xCenter] > [$macro_box xMin] + [$macro_box xMax]} {
+      set x [expr {[$box xCenter] + 2000}]
+    }
+    set y [$box yCenter]
+    set name macro_clkbuf_[incr count]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend macro_buffers [list $buffer $x $y [$net getName] [get_pins [$inst getName]/$pin]]
+  }
 
+  # The first round takes 30 ps for a buffer's own delay and 0.6 ps/um of
+  # wire, and every round charges 0.05 ps/um against long wires, whose
+  # delay the estimate reads short after routing. Later rounds measure where each buffer hangs, keep a hang within
+  # 4 ps of the target, and otherwise move to a net at a similar distance,
+  # since the wire's delay grows faster than its length. The best hang seen
+  # for each buffer is kept at the end.
+  set best_seen {}
+  for {set round 0} {$round < 5} {incr round} {
+    set loads {}
+    set moves {}
+    foreach entry $macro_buffers {
+      lassign $entry buffer x y net_name macro_pin
+      set own 30.0
+      set distance ""
+      if {$round > 0} {
+        set driver [output_driver [[$buffer findITerm A] getNet]]
+        set arrival [dsp_arrival $macro_pin]
+        set error [expr {$arrival - $target}]
+        if {![dict exists $best_seen $buffer] || abs($error) < abs([lindex [dict get $best_seen $buffer] 1])} {
+          dict set best_seen $buffer [list $driver $error]
+        }
+        if {abs($error) <= 4.0} {
+          dict incr loads $driver
+          continue
+        }
+        set own [expr {$arrival - [dsp_arrival [get_pins [$driver getName]/Y]] - [wire_delay $driver $x $y]}]
+        set distance [expr {[wire_delay $driver $x $y] / 0.6}]
+      }
+      lappend moves $entry $own $distance
+    }
+    if {$round == 4} {
+      break
+    }
+    foreach {entry own distance} $moves {
+      lassign $entry buffer x y net_name macro_pin
       set best ""
-      foreach candidate $candidates {
-        lassign $candidate inst x y time
+      foreach candidate [dict get $candidates $net_name] {
+        lassign $candidate inst time
         if {[dict exists $loads $inst] && [dict get $loads $inst] >= 2} {
           continue
         }
-        set wire [expr {0.6 * (abs($x - $buffer_x) + abs($y - $buffer_y)) / 1000.0}]
-        set error [expr {abs($time + $wire + $own - $target)}]
-        if {$best eq "" || $error < $best_error} {
+        set wire [wire_delay $inst $x $y]
+        set cost [expr {abs($time + $wire + $own - $target) + 0.05 * $wire / 0.6}]
+        if {$distance ne ""} {
+          set cost [expr {$cost + 0.1 * abs($wire / 0.6 - $distance)}]
+        }
+        if {$best eq "" || $cost < $best_cost} {
           set best $inst
-          set best_error $error
+          set best_cost $cost
         }
       }
       dict incr loads $best
       set input [$buffer findITerm A]
       $input disconnect
       $input connect [[$best findITerm Y] getNet]
-      puts "Macro clock, round $round: $name from [$best getName], expected [format %.1f $best_error] ps from the registers' [format %.1f $target] ps"
     }
+    puts "Macro clock, round $round: [expr {[llength $moves] / 3}] buffers moved"
     estimate_parasitics -placement
     sta::worst_slack_cmd max
   }
 
-  foreach buffer [$block getInsts] {
-    if {[string match macro_clkbuf_* [$buffer getName]]} {
-      set pin [macro_pin $buffer]
-      puts "Macro clock latency: [get_full_name $pin] [format %.1f [dsp_arrival $pin]] ps"
-    }
+  dict for {buffer seen} $best_seen {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [[[lindex $seen 0] findITerm Y] getNet]
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+
+  foreach entry $macro_buffers {
+    set pin [lindex $entry 4]
+    puts "Macro clock latency: [get_full_name $pin] [format %.1f [dsp_arrival $pin]] ps against [format %.1f $target] ps"
   }
 }

@@ -1,0 +1,100 @@
+# Routed ECO: delay cells on the hold misses that routing leaves
+source flow/scripts/common.tcl
+read_views
+read_stage 5_2_route
+set block [ord::get_db_block]
+
+# Extracted parasitics, as the final stage writes them. They are read before
+# the constraints, as sign-off reads them, so that the port budgets count
+# from the registers' routed mean arrival.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/5_3_eco_in.spef
+read_spef $results_dir/5_3_eco_in.spef
+set ::clock_tree_built 1
+read_constraints flow/orx_cal_flow.sdc
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# The database passes unchanged when nothing misses hold.
+set hold_margin 5
+if {[sta::worst_slack_cmd min] * 1e12 >= $hold_margin} {
+  puts "ECO: no hold miss, the routed database passes unchanged"
+  write_stage 5_3_eco
+  exit
+}
+
+# Delay cells
+# Only the new buffers may move: every other cell is locked while they are
+# legalized, so that no routed pin moves.
+remove_fillers
+global_route -start_incremental
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets of the new cells lose their wires and are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+
+# The router can stop on a pin of an untouched net that has lost its access
+# point (DRT-1231). That net's wires go as well, and the route runs again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -variable route_log {detailed_route -output_drc $build_dir/reports/route_eco_drc.rpt -droute_end_iter 64 -verbose 1}} message]} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {$attempt > 3 || ![llength $pins]} {
+    error "ECO route failed: $message"
+  }
+  foreach {line pin} $pins {
+    set name [string map {\\ {}} $pin]
+    set inst [$block findInst [file dirname $name]]
+    if {$inst eq "NULL"} {
+      error "ECO: no instance for pin $pin"
+    }
+    set net [[$inst findITerm [file tail $name]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "ECO: attempt $attempt, [$net getName] routed again for pin $name"
+  }
+}
+
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+global_connect
+check_placement
+
+write_stage 5_3_eco
