@@ -92,15 +92,16 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_SDC) $(FLOW_CONS
 	$(call flow_stage,grt,5_1_grt)
 
 # Detailed routing is half the flow's time, so it gets twelve threads; the
-# count is fixed, since the router's result depends on it.
-$(FLOW_RESULTS)/5_2_route.odb: FLOW_THREADS := 12
+# count is fixed, since the router's result depends on it. The setting is
+# private, so that the stages before it, when made on its behalf, keep four.
+$(FLOW_RESULTS)/5_2_route.odb: private FLOW_THREADS := 12
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_DIR)/scripts/drt.tcl
 	$(call flow_stage,drt,5_2_route)
 
 # Hold misses that routing leaves get delay cells on the routed database,
 # and only their nets are routed again; with none, the database passes
 # unchanged. Same thread count as detailed routing.
-$(FLOW_RESULTS)/5_3_eco.odb: FLOW_THREADS := 12
+$(FLOW_RESULTS)/5_3_eco.odb: private FLOW_THREADS := 12
 $(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_SDC) $(FLOW_CONSTRAINTS) $(FLOW_DIR)/scripts/eco.tcl \
 		$(FLOW_DIR)/scripts/common.tcl
 	$(call flow_stage,eco,5_3_eco)
