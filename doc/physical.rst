@@ -175,8 +175,13 @@ Power grid
      - straps
      - 1.6, 8.64
 
-Each pitch holds one VDD and one VSS strap. The block draws about 60 mW (the
-macros 44 mW of it), 86 mA at the typical 0.7 V, or 2.2 W/mm\ :sup:`2`. M8 and
+Each pitch holds one VDD and one VSS strap. The grid was sized for the first
+estimate of about 60 mW (the macros 44 mW of it), 86 mA at the typical 0.7 V,
+or 2.2 W/mm\ :sup:`2`. Sign-off's power check at the workload read 125.2 mW
+on run 03: 81.2 mW from the timer, which includes 57.4 mW for the SRAMs from
+their Liberty views, and the specification's 44 mW for the SRAMs added on
+top, as the limits direct. The drop check uses the same currents, so its
+figures are on the safe side. M8 and
 M9 cover 37% of their layer each, so the top of the grid is wide enough that
 most of the drop budget is left for the vias and the lower layers. The cuts
 between M6 and M7 stand 0.078 um apart and those between M8 and M9 0.114 um,
@@ -189,8 +194,8 @@ a bump every 50 um along both axes. A bump counts if it lies wholly over the
 core (27 for each rail on the current die), and it feeds every M9 strap of its
 net beneath it at three points 6 um apart.
 ``make flow-feed`` writes these points as sign-off's ``power.sources``. The
-static drop limit of 3% is the whole budget for our grid, since the feed model
-already stands for the chip's own connection.
+static drop limit of 3% is measured from these points, so it is the whole
+budget for our grid; the chip grid's drop above the bumps adds to it.
 
 ``make flow-report`` also runs the flow's own drop analysis on the placed
 block at SS, with bumps every 50 um. Its power comes from the timer's default

@@ -100,8 +100,8 @@ are ``2*TAPS`` basis functions and coefficients, and
      - 4096 x 44 cycles = 180 us
 
 The block has 77,621 synthesized cells at ``TAPS`` = 2, as counted on the
-first full pass. The plan put it at about 50,000 cells, an estimate made
-before any RTL existed, and we neither pad nor cut the design to reach that
+first full pass. The architecture estimate put it at about 50,000 cells,
+made before any RTL existed, and we neither pad nor cut the design to reach that
 number.
 
 The first synthesis, at ``TAPS`` = 3, gave 87,216 cells. The equalizer, the
@@ -290,13 +290,14 @@ Power
 -----
 
 The macros alone draw 44 mW (16 x 2.0 mW for capture, 4 x 3.0 mW for
-accumulation), and we expect about 60 mW in all, about 2.2 W/mm\ :sup:`2`.
+accumulation). The first estimate was about 60 mW in all, about 2.2
+W/mm\ :sup:`2`; the measured figures at the workload are in Physical design.
 The two accumulation pairs sit at least 50 um apart, because the four
 together would draw 12 mW in one spot. The grid runs to M9 from the first
 floorplan, with feed points that stand for the chip grid's connections.
-The static drop limit is 3% a rail. Since this block sits in the SoC grid,
-its own share of that limit is what the feed model leaves after the chip's
-drop, as Physical design explains.
+The static drop limit is 3% a rail, measured from feed points that stand
+for the chip grid's connections. The chip grid's own drop above those points
+comes on top of it, as Physical design explains.
 
 Scan and clock gating
 ---------------------
