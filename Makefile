@@ -69,3 +69,13 @@ PICTURE_STAGE ?= 3_4_dpl
 flow-picture: $(FLOW_RESULTS)/$(PICTURE_STAGE).odb
 	FLOW_STAGE=$(PICTURE_STAGE) FLOW_BOXES=$(FLOW_REPORTS)/boxes.txt $(FLOW_OPENROAD) flow/scripts/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(FLOW_REPORTS)/boxes.txt $(PICTURE)
+
+# routed track use per tile, from global route on
+CONGESTION_PICTURE ?= runs/img/congestion.png
+CONGESTION_STAGE ?= 6_final
+
+.PHONY: flow-congestion-picture
+flow-congestion-picture: $(FLOW_RESULTS)/$(CONGESTION_STAGE).odb
+	FLOW_STAGE=$(CONGESTION_STAGE) FLOW_CONGESTION=$(FLOW_REPORTS)/congestion.txt $(FLOW_OPENROAD) flow/scripts/picture_congestion.tcl \
+		> $(FLOW_LOGS)/picture_congestion.log 2>&1 || { tail -20 $(FLOW_LOGS)/picture_congestion.log; exit 1; }
+	$${PYTHON_EXE:-python3} scripts/congestion_picture.py $(FLOW_REPORTS)/congestion.txt $(CONGESTION_PICTURE)
