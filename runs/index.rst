@@ -50,3 +50,13 @@ reaches them.
      - 0
      - 10,424 um\ :sup:`2`
      - First full pass
+   * - 04
+     - RTL of 67bb37c (release 2), flow of 81b7910 from the tree stage on
+     - global route (detailed route stopped)
+     - +10.1 ps
+     - 0
+     - +11.7 ps
+     - 0
+     - not run
+     - 10,412 um\ :sup:`2`
+     - Closure flow through global routing: SRAM clocks, clock ports, shift balance, margins
