@@ -235,7 +235,7 @@ Wire delay is the same at every corner in this kit while cell delay falls 1.6
 to 1.9 times from SS to FF, so a short root is padded with a matched length of
 M5 wire driven by the trunk's own buffer type, not with cells alone.
 
-The trees are built in ``flow/scripts/cts_tree.tcl`` in five steps.
+The trees are built in ``flow/scripts/cts_tree.tcl`` in six steps.
 
 #. Each root's cells are drawn together just inside its clock port, and its
    clock gates and OR become ICGx4 and OR2x6 in LVT. Left where global
@@ -247,38 +247,36 @@ The trees are built in ``flow/scripts/cts_tree.tcl`` in five steps.
    paths into the root clock gates.
 #. The tree builder runs with clusters of 24 sinks within 50 um, BUFx16f at
    the root and BUFx4 to BUFx12 below, with clock wire estimated on M5.
-#. The roots' flops go back on their port nets. Each SRAM clock pin gets a
-   buffer of its own, placed at the pin. Before global routing,
-   ``flow/scripts/macro_clocks.tcl`` drives each such buffer from the tree
-   net whose arrival, plus the wire to the buffer, best matches the median
-   register, because the capture banks stand 80 to 130 um from the nearest
-   leaf.
+#. The roots' flops go back on their port nets, and each clock port then
+   drives one BUFx16f beside its root, which feeds the root's clock gate and
+   the roots' flops. So every port meets a buffer, and the flops sit on a
+   short branch of their own.
+#. Each SRAM clock pin gets a BUFx8 beside the pin, hung from the tree buffer
+   whose arrival, with the wire to the SRAM buffer, best matches the median
+   register (``flow/scripts/macro_clocks.tcl``). Only buffers reached from
+   the pin's own net before the tree through buffers alone are candidates, so
+   an SRAM never lands below a clock gate. The capture banks stand 80 to 130
+   um from the nearest leaf, and a long wire's delay grows faster than its
+   length, so each hang is measured and moved over five rounds, and long
+   wires are charged 0.05 ps/um against their estimate.
 #. In shift the three roots see ``scan_clk`` at different times, since the
    port is on the west edge beside ``u_hclk_mux``. Each root's scan branch is
-   padded with BUFx4 beside its scan gate until the three domains' mean
-   shift latencies agree. The functional branches are not touched.
+   padded with BUFx4 beside its scan gate until the midpoints of the three
+   domains' shift latency ranges agree, which leaves the spread over all of
+   them at the widest domain's own. The pad's delay is measured after the
+   first round. The functional branches are not touched.
 
-With placement parasitics at SS the trees gave these latencies, midway
-between early and late arrival (FF in brackets):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - ``dsp_clk`` registers
-     - ``orx_clk`` registers
-     - ``hclk`` registers
-   * - ``func``
-     - 283 to 350 ps (166 to 218)
-     - 251 to 299 ps (148 to 177)
-     - 194 to 231 ps (113 to 133)
-   * - ``shift``, on ``scan_clk``
-     - 424 to 491 ps (257 to 309)
-     - 440 to 497 ps (268 to 302)
-     - 444 to 498 ps (266 to 292)
-
-The scan padding was four buffers on the ``hclk`` root and two on the
-``orx_clk`` root.
+The repair stages (``cts.tcl``, ``grt.tcl``) estimate the parasitics before
+they read the constraints, as sign-off reads its SPEF first, because the
+port budgets count from the registers' mean arrival in the layout at hand.
+They repair setup with 10 ps of margin and hold with 15 ps. Two classes get
+more, from run 03's estimates against its routed extraction (run 04's
+record): the SRAM clock pins 20 ps more hold uncertainty, since the
+register tree came out faster and the SRAMs' long clock wires slower than
+estimated, and the test-mode inputs 25 ps of hold margin in the flow
+constraints. After detailed routing, ``flow/scripts/eco.tcl`` extracts the
+layout and repairs any hold miss that is left with delay cells, routing
+only the touched nets again; with none, the database passes unchanged.
 
 Constraints
 -----------
