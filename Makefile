@@ -46,17 +46,19 @@ bench:
 
 include flow/flow.mk
 include tests/netlist/netlist.mk
+include flow/views.mk
 
 # The full pass: synthesis, scan, clock trees, routing and GDS, then every
 # sign-off check in every mode and corner. RECORD=1 renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 12
 signoff: flow-final flow-feed
+	$(MAKE) --no-print-directory views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record)
 
 # Our own checks on the final layout and netlist: insertion delay, skew,
 # SLVT share and utilization, and the netlist simulations with their faults
 .PHONY: own-checks
-own-checks: flow-clock-checks flow-cell-checks flow-clock-fault flow-cell-fault netsim
+own-checks: flow-clock-checks flow-cell-checks flow-clock-fault flow-cell-fault netsim views-check views-fault
 
 clean:
 	rm -rf build/*

@@ -103,7 +103,7 @@ The upper tier's channels open only downwards, into the corridor between the
 tiers (14.2 um here), which carries the east arm's nets west to the corner.
 The two accumulation pairs are at least 50 um apart, because the four macros
 together draw 12 mW and in one spot would exceed the drop limit. Their
-``fakeregfile_64x64`` has no layout, so the GDS merge allows it to be empty.
+Neither macro has a layout in the kit, so the GDS merge allows them to be empty, and the GDS holds both as cells without shapes.
 
 Macros go on every eighth row (2.16 um), where the rows meet the 0.048 um M4
 tracks that their pins need. The scripts find them by master and take the
