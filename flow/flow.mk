@@ -102,8 +102,11 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_DIR)/scripts/d
 # and only their nets are routed again; with none, the database passes
 # unchanged. Same thread count as detailed routing.
 $(FLOW_RESULTS)/5_3_eco.odb: private FLOW_THREADS := 12
-$(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_SDC) $(FLOW_CONSTRAINTS) $(FLOW_DIR)/scripts/eco.tcl \
-		$(FLOW_DIR)/scripts/common.tcl
+$(FLOW_RESULTS)/5_2_route.spef: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_DIR)/scripts/eco_extract.tcl
+	$(call flow_stage,eco_extract,5_2_extract)
+
+$(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route.spef $(FLOW_SDC) $(FLOW_CONSTRAINTS) \
+		$(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/common.tcl
 	$(call flow_stage,eco,5_3_eco)
 
 flow-eco: $(FLOW_RESULTS)/5_3_eco.odb

@@ -4,25 +4,24 @@ read_views
 read_stage 5_2_route
 set block [ord::get_db_block]
 
-# Extracted parasitics, as the final stage writes them. They are read before
-# the constraints, as sign-off reads them, so that the port budgets count
-# from the registers' routed mean arrival.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/5_3_eco_in.spef
-read_spef $results_dir/5_3_eco_in.spef
+# Extracted parasitics, written by eco_extract.tcl. They are read before the
+# constraints, as sign-off reads them, so that the port budgets count from
+# the registers' routed mean arrival.
+read_spef $results_dir/5_2_route.spef
 set ::clock_tree_built 1
 read_constraints flow/orx_cal_flow.sdc
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# The database passes unchanged when nothing misses hold.
-set hold_margin 5
-if {[sta::worst_slack_cmd min] * 1e12 >= $hold_margin} {
+# The database passes unchanged when nothing misses hold. A miss is
+# repaired to 5 ps.
+if {[sta::worst_slack_cmd min] >= 0} {
   puts "ECO: no hold miss, the routed database passes unchanged"
   write_stage 5_3_eco
   exit
 }
+set hold_margin 5
 
 # Delay cells
 # Only the new buffers may move: every other cell is locked while they are
