@@ -12,19 +12,7 @@ and 4 accumulation register files.
 
 ![Routed block by unit, run 03](runs/img/r03_final.png)
 
-**Status: not signed off.** The first full pass (run 03) took the frozen RTL through
-scan, clock trees, routing and the GDS, and ran sign-off in full in all
-three modes at SS, TT and FF. Every layout check passes: placement, macros,
-grid, routing with no violation, DRC and LVS of the GDS, and the static
-drop (1.99% on VDD, 2.14% on VSS). The verdict is `SIGNOFF OPEN`: 23 checks
-pass, and the six that fail stand in `signoff/pending`. One fault of the flow, since fixed, put the clocks of two
-accumulation register files below gated clock nets in this layout, which
-the gate-level bench and the equivalence checks find. Timing misses by
-0.5 ps of setup and up to 30 ps of hold at a few endpoints, and the clock
-controllers' own flops need a buffer at their clock ports. Figures come
-from `make signoff RECORD=1` on the layout of run 03 (flow commits
-`e63faba` to `bffec2e`, RTL of `bddeb59`), recorded in `runs/` and
-`runs/signoff.csv`.
+**Status: SIGNOFF PASS** (29 checks pass; frozen, antenna, levels, faults and record have nothing to judge), from `make signoff RECORD=1` at commit `9ab84f8` on run 05. Run 05 was built by make from a clean checkout of `49f2617` through detailed routing, and its ECO, final, GDS and sign-off stages by make after the ECO fix of `95d2aba`; no database was marked current by hand. Worst setup +25.5 ps (func and capture, SS), worst hold +3.8 ps (shift, FF), drop 2.57%, 134.98 mW, 77,702 synthesized cells, die 38,390 um2. Two of our own checks still miss, listed in `signoff/pending`: `dsp_clk` insertion 351.0 ps at SS against 350 ps, and shift skew 91.3 ps at SS against 80 ps. The figures in the table below are still run 03's and are not yet renewed; the hand-off views (`make views`) are not yet written from run 05.
 
 ## Targets and results
 
