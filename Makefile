@@ -52,6 +52,7 @@ include flow/views.mk
 # sign-off check in every mode and corner. RECORD=1 renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 12
 signoff: flow-final flow-feed
+	$(MAKE) --no-print-directory views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record)
 
 # Our own checks on the final layout and netlist: insertion delay, skew,

@@ -13,7 +13,7 @@ VIEWS_CHECK_CORNERS := SS FF
 # stands and never starts the flow. Run flow-final first.
 VIEWS_FINAL := $(abspath $(FLOW_RESULTS))/6_final
 
-# Two threads a session, one session at a time
+# Two threads a session, three sessions at a time (about 1.2 GB each)
 VIEWS_OPENROAD = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=2 \
 	openroad -no_init -no_splash -exit -threads 2
 
@@ -36,9 +36,11 @@ views_corner = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(word 2,$(subst _, ,$(
 
 .PHONY: views views-files views-check views-fault
 
-# Writes every view one session at a time, then lists size and time of each
+# Writes every view, each Liberty file in a session that loads its corner
+# alone (several corners in one session give the fast view slow delays), then
+# lists size and time of each
 views: $(FLOW_SEQ_LIBS)
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j1 views-files
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j3 views-files
 	@for pair in $(VIEWS_STEPS); do \
 		file=$${pair%%:*}; step=$${pair##*:}; \
 		printf "%-24s %11d bytes %8s s\n" $$file $$(stat -c %s $(VIEWS_DIR)/$$file) $$(cat $(VIEWS_LOGS)/$$step.seconds); \
@@ -96,7 +98,7 @@ $(VIEWS_CHECK)/ports_%_top.txt: $(VIEWS_DIR)/orx_cal_%.lib $(VIEWS_DIR)/orx_cal_
 		VIEWS_REPORT=$@ $(VIEWS_OPENROAD) $(FLOW_DIR)/scripts/views_ports.tcl)
 
 views-check: $(FLOW_SEQ_LIBS)
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j1 \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j3 \
 		$(foreach pair,$(VIEWS_PAIRS),$(VIEWS_CHECK)/ports_$(pair)_block.txt $(VIEWS_CHECK)/ports_$(pair)_top.txt)
 	python3 scripts/check_port_slack.py $(VIEWS_KNOWN) $(VIEWS_CHECK) $(VIEWS_PAIRS) > $(VIEWS_CHECK)/port_slack.txt; \
 		status=$$?; cat $(VIEWS_CHECK)/port_slack.txt; exit $$status

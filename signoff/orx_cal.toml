@@ -12,6 +12,16 @@ gds = "build/flow/results/6_final.gds"
 committed = "signoff/orx_cal.feed.toml"
 built = "build/flow/results/feed_points.toml"
 
+# The block's LEF and Liberty views are written by make views (flow/views.mk)
+# and committed for the top.
+[[rebuilt]]
+committed = "views/orx_cal.lef"
+built = "build/flow/views/orx_cal.lef"
+
+[[rebuilt]]
+committed = "views/orx_cal_*.lib"
+built = "build/flow/views/orx_cal_*.lib"
+
 # Timing modes, the functional one first
 [[mode]]
 name = "func"
