@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reviewers who had no part
-in it, in three passes: ordinary operation, limits and errors with mode
-changes, and the budgets. A second review of the plan added the last four
-rows. Each row is a failing case that was shown on the plan, the fix, and the
-test or run that covers it. A covering item marked open has not run yet.
+The plan was checked against the requirements in three passes: ordinary
+operation, limits and errors with mode changes, and the budgets. A second
+check of the plan added the last four rows. Each row is a failing case that
+was shown on the plan, the fix, and the test or run that covers it. A
+covering item marked open has not passed yet.
 
 .. list-table::
    :header-rows: 1
@@ -76,17 +76,19 @@ test or run that covers it. A covering item marked open has not run yet.
      - In ``shift`` every functional port, and in ``capture`` the AHB ports
        and ``irq``, are timed against ``scan_clk``.
      - ``signoff run --early`` in CI (PARTIAL with nothing failing on run
-       02, all three modes); full timing in the test modes is open until the
-       first full pass
+       02, all three modes), and sign-off's ``slack`` check in all three
+       modes at SS, TT and FF (run 05: shift setup +339.2 ps and hold +3.8
+       ps, capture setup +25.5 ps and hold +8.7 ps)
    * - 8
      - IR drop: the four accumulation macros in one 50 um cell reach about
        5.2 W/mm\ :sup:`2` locally, about 4.4% drop.
      - medium
      - The accumulation pairs sit at least 50 um apart, straps run to M9
        from the first grid, and the feed model is fixed before the grid.
-     - the floorplan script places the pairs apart (run 02 picture);
-       sign-off's drop check passes on run 03 with 1.99% on VDD and 2.14% on
-       VSS
+     - closed: the floorplan script places the pairs apart (run 02
+       picture), and sign-off's drop check passes on run 05 with 2.57% (18.0
+       mV) on VDD at ``u_acc_mem[2]`` and 2.37% (16.6 mV) on VSS at
+       ``u_acc_mem[3]``, at 134.98 mW
    * - 9
      - Shift skew across corners: a short root padded with cells alone
        matches at SS and arrives about 40 ps early at FF, about 85 ps of
@@ -94,10 +96,13 @@ test or run that covers it. A covering item marked open has not run yet.
      - medium
      - Short roots are padded with the same buffer type driving a matched
        wire length. Shift skew is measured at SS, TT and FF.
-     - ``make flow-clock-checks`` at SS, TT and FF (run 03): the three
-       domains' scan branches are padded with BUFx4 beside each scan gate,
-       not with matched wire, and shift skew is 99 ps at SS, 70 ps at TT
-       and 57 ps at FF, so SS misses and stays open
+     - open: ``make flow-clock-checks`` at SS, TT and FF. The scan branches
+       are padded with BUFx4 beside each scan gate, not with matched wire.
+       Padding on the domains' mean latency left 99 ps at SS, 70 ps at TT
+       and 57 ps at FF (run 03). Padding on the midpoints of their ranges
+       left 91.3 ps at SS, 62.9 ps at TT and 48.5 ps at FF (run 05), so SS
+       still misses, set by a late lockup latch against the earliest
+       ``dsp_clk`` register
    * - 10
      - At ``TAPS`` = 4 an AHB access to the active accumulation pair would
        wait a whole capture, and a swap during accumulation splits a sum.
@@ -125,16 +130,19 @@ test or run that covers it. A covering item marked open has not run yet.
      - low
      - Channels are sized for them, and the placed-cell count reports them
        apart from logic.
-     - hold repair after the clock trees added 4,480 buffers and 719 more
-       at global route (run 03); one capture bank's chip enable still
-       misses by 17 ps at FF
+     - closed: hold repair after the clock trees added 4,739 buffers and
+       179 more at global route (run 05), and every SRAM input meets hold
+       at FF in sign-off. Of the 4,152 hold buffers in the final database,
+       218 serve SRAM inputs, 3,384 scan inputs in shift and 550
+       functional paths
    * - 14
      - With ``scan_en`` held at 1 the timer passes no rising edge through a
        clock gate, so the flow leaves gated registers untimed.
      - low
      - The flow's constraints leave ``scan_en`` and ``scan_mode`` free.
        Sign-off's modes hold them by case analysis.
-     - flow settings; shift timing is open until the first full pass
+     - flow settings, and sign-off's ``slack`` check in shift, which times
+       the gated registers (run 05: setup +339.2 ps, hold +3.8 ps)
    * - 15
      - A sample discarded for want of a queue slot never entered the delay
        lines, so the next ``TAPS`` - 1 delivered samples used the wrong

@@ -398,7 +398,8 @@ floorplan and scan targets: utilization at the start, row keep-outs around
 every macro, the pin edge of every port, upright capture banks, eight
 balanced chains through every scan flop, and routing layers up to M7.
 
-Run times on 4 threads unless noted, for the current RTL (run 03):
+Run times on 4 threads unless noted, for the closing run (run 05, with
+other work on the machine during placement):
 
 .. list-table::
    :header-rows: 1
@@ -406,24 +407,30 @@ Run times on 4 threads unless noted, for the current RTL (run 03):
    * - Step
      - Minutes
    * - Synthesis
-     - 9.1
+     - 10
    * - Floorplan, grid and scan swap
-     - 3.3
+     - 3.5
    * - Global placement, timing-driven
-     - 22.3
+     - 28.5
    * - Scan stitch, port buffers, repair and detailed placement
-     - 2.0
-   * - Placed timing, three modes
-     - 3.4
-   * - Early sign-off on the placed database
-     - 4.6
-   * - Clock trees and their repair (``flow-cts``)
-     - 12.7
-   * - Global routing with SRAM clocks, pin access and repair
-       (``flow-grt``)
-     - 31.7
-   * - Detailed routing and fill, twelve threads (``flow-route``)
-     - 81
+     - 2.5
+   * - Clock trees (``4_0_tree``)
+     - 13
+   * - Tree repair (``4_1_cts``)
+     - 12.5
+   * - Global routing with pin access and repair (``flow-grt``)
+     - 18
+   * - Detailed routing, twelve threads (``flow-route``)
+     - 76
+   * - Routed ECO with its extraction, twelve threads (``flow-eco``)
+     - 3.5
+   * - Final database and GDS
+     - 2
+   * - Sign-off, twelve jobs
+     - 27
+
+On run 03, placed timing in three modes took 3.4 minutes and early sign-off
+on the placed database 4.6.
 
 ``flow-ci`` takes 14.1 minutes from a clean checkout (9.1 of them in
 synthesis and 2.0 in global placement), and early sign-off on its database

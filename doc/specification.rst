@@ -99,8 +99,9 @@ are ``2*TAPS`` basis functions and coefficients, and
      - 44
      - 4096 x 44 cycles = 180 us
 
-The block has 77,621 synthesized cells at ``TAPS`` = 2, as counted on the
-first full pass. The architecture estimate put it at about 50,000 cells,
+The block has 77,702 synthesized cells at ``TAPS`` = 2, as counted on the
+closing run with the second release of the RTL (77,621 on the first full
+pass, before the tone amplitude gained its register). The architecture estimate put it at about 50,000 cells,
 made before any RTL existed, and we neither pad nor cut the design to reach that
 number.
 

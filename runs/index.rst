@@ -60,3 +60,13 @@ reaches them.
      - not run
      - 10,412 um\ :sup:`2`
      - Closure flow through global routing: SRAM clocks, clock ports, shift balance, margins
+   * - 05
+     - RTL of 67bb37c, flow of 49f2617 (ECO stage of 95d2aba)
+     - GDS and full sign-off, ``SIGNOFF PASS`` at 9ab84f8
+     - +10.1 ps
+     - 0
+     - +11.7 ps
+     - 0
+     - 0
+     - 10,412 um\ :sup:`2`
+     - Closing run: built by make from a clean checkout, signed off (sign-off's worst setup +25.5 ps, hold +3.8 ps)
