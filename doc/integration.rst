@@ -8,9 +8,12 @@ south edge, and the AHB fabric and the tester reach it on the west edge. The
 two copies are the same layout with the same views, and nothing passes
 between them, so everything below holds for either one.
 
-The figures here come from run 03, the first full pass of the frozen RTL to
-GDS. Run 03 is not signed off (see Open items), and its figures will be
-replaced by those of the closing run.
+The figures here come from run 05, the closing run. Its layout was built by
+make from a clean checkout, and sign-off passed on it (``SIGNOFF PASS``, 29
+checks pass, and five have nothing to judge). Our own clock and cell checks,
+the scan shift simulation of the final netlist and the views check were run
+on its final database one by one. Two of our own clock checks still miss at
+SS (see Open items).
 
 Outline and pins
 ----------------
@@ -40,7 +43,7 @@ um from the southwest corner of the bounding box.
         0 +----------------------------------------------------------+
                       lrn_*, dsp_clk, dsp_rst_n (M5)
 
-.. list-table:: Pin groups in run 03's layout
+.. list-table:: Pin groups in run 05's layout
    :header-rows: 1
 
    * - Edge
@@ -118,8 +121,12 @@ capture burst, and ``hclk`` must run across each change of ``scan_mode``.
 
 Each fast clock enters through its clock controller (``u_occ_dsp``,
 ``u_occ_orx``) right at its pin, and ``hclk`` and ``scan_clk`` through the
-AHB selector (``u_hclk_mux``) on the west edge. In ``shift`` all three roots
-pass ``scan_clk``, so the whole block runs on the tester's clock.
+AHB selector (``u_hclk_mux``) on the west edge. Each of the three functional
+clock pins drives a single BUFx16f port buffer beside its root, so the top's
+clock driver sees 1.9 to 3.0 fF at the pin in sign-off's reports. The
+``scan_clk`` pin drives the root buffer of its tree, 14.3 to 15.4 fF. In
+``shift`` all three roots pass ``scan_clk``, so the whole block runs on the
+tester's clock.
 
 The port budgets count from the mean clock arrival at the block's registers,
 so that mean is the balancing target for the top. The top should bring the
@@ -127,7 +134,7 @@ clock to its interface registers at the block's port arrival plus the
 latency below. Any difference between the two comes out of the port budget,
 as setup on one side and hold on the other.
 
-.. list-table:: Mean clock arrival at the registers, run 03 (sign-off's clocks check, midway between early and late arrival), ps
+.. list-table:: Mean clock arrival at the registers, run 05 (sign-off's clocks check, midway between early and late arrival), ps
    :header-rows: 1
 
    * - Clock
@@ -137,37 +144,37 @@ as setup on one side and hold on the other.
      - FF
    * - ``dsp_clk``
      - ``func``, ``capture``
-     - 287.2
-     - 213.4
-     - 171.5
+     - 312.3
+     - 232.6
+     - 188.2
    * - ``orx_clk``
      - ``func``, ``capture``
-     - 261.4
-     - 193.2
-     - 154.7
+     - 256.6
+     - 190.2
+     - 153.3
    * - ``hclk``
      - ``func``
-     - 192.0
-     - 142.6
-     - 114.9
+     - 204.9
+     - 151.0
+     - 121.2
    * - ``scan_clk``
      - ``shift``
-     - 401.9
-     - 303.5
-     - 247.7
+     - 410.5
+     - 310.1
+     - 253.4
    * - ``scan_clk`` (AHB side)
      - ``capture``
-     - 407.7
-     - 306.1
-     - 248.0
+     - 411.3
+     - 306.8
+     - 247.4
 
 In ``capture`` the fast clocks arrive within 0.2 ps of their ``func``
-figures. The registers on port paths stay close to the mean. In run 03 at SS
-the farthest was 13.1 ps from it on ``dsp_clk`` (46 port registers),
-17.4 ps on ``orx_clk`` (66), 13.4 ps on ``hclk`` (161) and 41.9 ps on
-``scan_clk`` in ``shift`` (293), against sign-off's bar of 5% of the period.
+figures. The registers on port paths stay close to the mean. In run 05 at SS
+the farthest was 11.3 ps from it on ``dsp_clk`` (46 port registers),
+10.0 ps on ``orx_clk`` (66), 6.1 ps on ``hclk`` (161) and 27.4 ps on
+``scan_clk`` in ``shift`` (292), against sign-off's bar of 5% of the period.
 
-.. list-table:: Earliest and latest sink, with the skew between them, run 03 (own clock checks on the final database with its SPEF, late arrival without derates), ps
+.. list-table:: Earliest and latest sink, with the skew between them, run 05 (own clock checks on the final database with its SPEF, late arrival without derates), ps
    :header-rows: 1
 
    * - Clock
@@ -178,48 +185,50 @@ the farthest was 13.1 ps from it on ``dsp_clk`` (46 port registers),
      - FF
    * - ``dsp_clk``
      - ``func``, ``capture``
-     - 4,745
-     - 272.3 to 339.1 (66.8)
-     - 204.1 to 263.8 (59.8)
-     - 162.8 to 219.6 (56.8)
+     - 4,761
+     - 290.5 to 351.0 (60.6)
+     - 212.2 to 260.4 (48.2)
+     - 169.3 to 211.2 (41.9)
    * - ``orx_clk``
      - ``func``, ``capture``
-     - 1,276
-     - 257.5 to 300.5 (43.0)
-     - 189.2 to 221.4 (32.2)
-     - 150.6 to 177.9 (27.3)
+     - 1,277
+     - 253.0 to 288.5 (35.5)
+     - 187.0 to 209.4 (22.4)
+     - 150.3 to 169.3 (19.0)
    * - ``hclk``
      - ``func``
      - 212
-     - 189.9 to 227.6 (37.6)
-     - 138.8 to 164.4 (25.6)
-     - 110.4 to 132.6 (22.2)
+     - 205.6 to 231.0 (25.3)
+     - 151.9 to 166.7 (14.7)
+     - 120.9 to 132.1 (11.2)
    * - ``scan_clk``
      - ``shift``
-     - 6,233
-     - 379.5 to 478.8 (99.3)
-     - 289.0 to 358.8 (69.9)
-     - 235.0 to 291.8 (56.8)
+     - 6,250
+     - 383.8 to 475.2 (91.3)
+     - 286.8 to 349.7 (62.9)
+     - 232.8 to 281.4 (48.5)
    * - ``scan_clk`` (AHB side)
      - ``capture``
      - 212
-     - 405.1 to 464.7 (59.5)
-     - 302.2 to 338.6 (36.4)
-     - 243.5 to 270.2 (26.7)
+     - 411.7 to 453.2 (41.5)
+     - 307.7 to 330.6 (22.9)
+     - 247.1 to 262.9 (15.8)
 
 The limits are 350 ps of insertion on the fast clocks at SS and 80 ps of
-skew in each domain and mode. Run 03 misses the skew limit only in
-``shift`` at SS (see Open items). The latest ``dsp_clk`` sink at each
-corner, and the earliest at SS, are capture macro clock pins, which rest on
-the SRAM models below. Clock slew at the registers was at most 54.7 ps at TT
-in run 03.
+skew in each domain and mode. Run 05 misses two of them at SS (see Open
+items). ``dsp_clk`` reaches its latest sink after 351.0 ps, and the skew of
+``scan_clk`` in ``shift`` is 91.3 ps. The extreme sinks are all registers
+or lockup latches. The latest ``dsp_clk`` sinks are the equalizer's
+``e0_i`` and ``e0_q`` registers and the earliest are the read data
+registers of ``u_dsp_regs``. In ``shift`` the latest sinks at SS and TT are
+the lockup latches on the ``orx_clk`` root (``scan_lockup_5_3`` first).
+Clock slew at the registers was at most 57.7 ps at TT in run 05, against
+sign-off's 60 ps.
 
-Besides the trees, each clock pin drives the flops of its clock root
-directly: seven on ``dsp_clk``, seven on ``orx_clk`` and two on ``hclk``, 6
-to 12 ps from the pin at SS in run 03. These flops run on the raw clock in
-all modes and are not in the scan chains. A buffer is still to go between
-each pin and these flops, which will change the load that the top's clock
-driver sees.
+Besides the tree, each functional clock's port buffer drives the flops of
+its clock root: seven on ``dsp_clk``, seven on ``orx_clk`` and two on
+``hclk``, 25 to 27 ps from the pin at SS in run 05. These flops run on the
+raw clock in all modes and are not in the scan chains.
 
 Resets
 ------
@@ -336,9 +345,11 @@ ORx reset synchronizers, with bounds of 3.2 ns and 4.2345 ns from the pin.
 budget leaves inside the block is derived in the Calibrator specification,
 section Port budgets.
 
-In run 03 the outputs kept at least 465 ps of setup slack (``lrn_valid`` at
-SS) and 29 ps of hold slack (``lrn_q[8]`` at FF) in all three modes. On the
-inputs, ``ahb_haddr`` missed hold by 5 ps in ``capture`` (see Open items).
+In run 05 the outputs kept at least 456 ps of setup slack (``lrn_valid`` in
+``func`` at SS) and 37 ps of hold slack (``lrn_i[14]`` in ``shift`` at FF)
+in all three modes. The inputs kept at least 170 ps of setup slack
+(``lrn_ready`` in ``capture`` at SS) and 3.8 ps of hold slack
+(``scan_in[7]`` in ``shift`` at FF, the block's worst hold path).
 
 Test modes
 ----------
@@ -381,46 +392,44 @@ The block has full scan in eight chains, stitched by location in bands from
 south (chain 0) to north (chain 7). A DLLx1 lockup latch, clocked by the
 root that the chain leaves, sits wherever a chain passes from one clock
 root to another. The flops are SDFH, which have only an inverted output, so
-the data is inverted at each flop of a chain.
+the data is inverted at each flop of a chain. A chain with an odd number of
+flops therefore delivers its data inverted at ``scan_out``. In run 05 that
+is chain 4, and the other seven deliver it as it went in.
 
-.. list-table:: Scan chains of run 03 (6,207 flops and 6 lockup latches)
+.. list-table:: Scan chains of run 05 (6,223 flops and 7 lockup latches)
    :header-rows: 1
 
    * - Chain
      - Flops
      - Domains, in shift order
      - Lockup latches
-   * - 0, 1, 2
-     - 776 each
+   * - 0, 1, 2, 3
+     - 778 each
      - DSP
      - none
-   * - 3
-     - 776
-     - AHB, DSP
-     - ``scan_lockup_3_0``
-   * - 4
-     - 775
-     - AHB, DSP
-     - ``scan_lockup_4_1``
+   * - 4 (inverting)
+     - 777
+     - AHB, ORx, DSP
+     - ``scan_lockup_4_0``, ``scan_lockup_4_1``
    * - 5
-     - 776
+     - 778
      - AHB, ORx, DSP
      - ``scan_lockup_5_2``, ``scan_lockup_5_3``
    * - 6
-     - 776
-     - ORx, DSP
-     - ``scan_lockup_6_4``
+     - 778
+     - AHB, ORx, DSP
+     - ``scan_lockup_6_4``, ``scan_lockup_6_5``
    * - 7
-     - 776
+     - 778
      - ORx, DSP
-     - ``scan_lockup_7_5``
+     - ``scan_lockup_7_6``
 
 A test always enters through ``shift``, because only ``shift`` arms the
 controllers for a burst. A pattern then runs like this:
 
 #. With ``scan_clk`` low, ``scan_mode`` and ``scan_en`` rise together. The
    tester keeps ``scan_clk`` low for the 30 ns hold-off.
-#. The chains shift for 776 ``scan_clk`` cycles, 7.76 us at 100 MHz.
+#. The chains shift for 778 ``scan_clk`` cycles, 7.78 us at 100 MHz.
 #. ``scan_pulses`` is set at least 30 ns before ``scan_en`` falls and held
    until the burst window ends.
 #. ``scan_en`` falls, no sooner than 6 ns after the last rising edge of
@@ -435,8 +444,10 @@ controllers for a burst. A pattern then runs like this:
 The rules and the worst cases behind them are given in the Interface
 specification, section Tester protocol, and the clock controller testbench
 applies them at their minimum values. No ATPG patterns have been generated
-yet. The scan shift simulation of run 03's final netlist pushed a random
-pattern of 6,345 bits through all eight chains, and none failed.
+yet. The scan shift simulation of run 05's final netlist traced the eight
+chains from the netlist and checked 6,361 bits of a random pattern over
+1,572 shifts, and none failed. Its fault case, a netlist with one scan input
+moved so that a flop drops out of chain 3, was caught.
 
 Power and supply drop
 ---------------------
@@ -445,55 +456,56 @@ The block has one supply, VDD and VSS, at 0.7 V typical (0.63 V at SS).
 Sign-off measures power at TT on the final netlist with its parasitics, in
 ``func``, with the activity of the testbench's workload run (14.3 us).
 
-.. list-table:: Power on the workload, run 03 (sign-off's power check, TT), mW
+.. list-table:: Power on the workload, run 05 (sign-off's power check, TT), mW
    :header-rows: 1
 
    * - Part
      - Power
    * - Clock network
-     - 3.3
+     - 3.4
    * - Registers
-     - 6.2
+     - 6.3
    * - Logic
-     - 14.2
+     - 14.1
    * - SRAMs, from their Liberty
-     - 57.4
+     - 67.2
    * - SRAMs, from the specification's figures (16 x 2.0 and 4 x 3.0)
      - 44.0
    * - Total
-     - 125.2
+     - 135.0
 
 Sign-off adds the specification's SRAM figures to what the timer finds, and
-both SRAM parts are estimates (see SRAM models). The total is 179 mA at
-0.7 V for each instance, or 250 mW for the two. The activity comes from a
+both SRAM parts are estimates (see SRAM models). The total is 193 mA at
+0.7 V for each instance, or 270 mW for the two. The activity comes from a
 simulation without cell delays, so glitch power is left out.
 
 The grid is fed at points that stand for the chip's bumps. We take 16 um
 bumps on a 25 um checkerboard, VDD and VSS alternating, so each rail has a
 bump every 50 um along both axes. A bump counts if it lies wholly over the
 core, 27 for each rail on this die, and it feeds every M9 strap of its net
-beneath it at three points 6 um apart. The top must connect to the block's
+beneath it at up to three points 6 um apart. That gives 127 feed points for
+VDD and 156 for VSS. The top must connect to the block's
 M9 straps at least this densely, or the drop has to be computed again with
 the top's connections. ``make flow-feed`` writes the points, and they are
 committed as ``signoff/orx_cal.feed.toml``.
 
-.. list-table:: Static drop inside the block, run 03 (sign-off's ir check, TT, at 125.2 mW)
+.. list-table:: Static drop inside the block, run 05 (sign-off's ir check, TT, at 135.0 mW)
    :header-rows: 1
 
    * - Rail
      - Drop
      - Worst point
    * - VDD
-     - 1.99% (13.9 mV)
-     - ``u_basis_acc/u_acc_mem[1]`` at (36.6, 63.6)
+     - 2.57% (18.0 mV)
+     - ``u_basis_acc/u_acc_mem[2]`` at (97.1, 63.6)
    * - VSS
-     - 2.14% (15.0 mV)
+     - 2.37% (16.6 mV)
      - ``u_basis_acc/u_acc_mem[3]`` at (105.7, 63.6)
 
 The limit is 3% a rail. Sign-off holds the supplies ideal at the feed
 points, so the drop of the SoC grid and bumps up to those points adds to the
-block's drop. With run 03's figures, the SoC grid may drop at most the
-chip's budget less 2.14% at the feed points over the block.
+block's drop. With run 05's figures, the SoC grid may drop at most the
+chip's budget less 2.57% at the feed points over the block.
 
 SRAM models
 -----------
@@ -520,64 +532,127 @@ and one typical Liberty view (TT, 0.7 V, 25 C) each and no layout.
 Each mode is timed at SS, TT and FF with that one typical view, derated by
 10% early and late in place of the 5% used elsewhere. The figures that rest on
 the macros are therefore estimates: timing into and out of them (the
-capture read path and the macros' 50 ps input hold above all), the extreme
-clock sinks above, the SRAM power and the drop, whose worst points sit at
-the accumulation macros. Their simulation models are our own, in
-``tb/models/``, and sign-off checks them against the LEF. In run 03's GDS
-both macros are empty cells, and DRC and LVS took them as black boxes by
-their LEF pins. A real memory of the same size and pins must go into those
+capture read path and the macros' 50 ps input hold above all), the SRAM
+power and the drop, whose worst points sit at the accumulation macros. Their
+simulation models are our own, in ``tb/models/``, and sign-off checks them
+against the LEF. In run 05's GDS both macros are cells without shapes (16
+and 4 placed), and DRC and LVS took them as black boxes by their LEF pins. A real memory of the same size and pins must go into those
 cells, and its timing, power and drop then replace these estimates.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the current layout into ``build/views/``:
-the GDS, a LEF abstract of the L with its pins, Liberty timing models at SS,
-TT and FF for ``func`` and for the two test modes on ``scan_clk``, the
-netlist with and without physical cells (fill, taps and decaps), the SPEF,
-and each mode's SDC as a top reads it. The kit has one RC set, so one SPEF
-serves every corner. No view has been written from run 03's layout. For the
-GDS, note that the kit has no LVS deck, so sign-off traced the GDS's metal
-and vias to the cells' pins without extracting devices, and that its DRC
-deck ran on 83 of the die's 414 windows in run 03.
+``make views`` writes the views of the current layout into
+``build/flow/views/``, and run 05's were written from its final database.
+The kit has one RC set, so one SPEF serves every corner. The LEF and the
+nine Liberty files are also committed in ``views/``, and sign-off's rebuilt
+check compares them with the ones that ``make views`` writes.
+
+.. list-table:: Views of run 05
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Size
+   * - GDS, with fill
+     - ``orx_cal.gds``
+     - 147.3 MB
+   * - Abstract of the L with its pins
+     - ``orx_cal.lef``
+     - 37.8 kB
+   * - Timing models for ``func``, ``shift`` and ``capture`` at SS, TT and FF
+     - ``orx_cal_MODE_CORNER.lib``, nine files
+     - 182 to 184 kB each
+   * - Each mode's SDC as a top reads it, at each corner
+     - ``orx_cal_MODE_CORNER.sdc``, nine files
+     - 41.7 to 43.6 kB each
+   * - Netlist without and with physical cells (fill, taps and decaps)
+     - ``orx_cal.v``, ``orx_cal_physical.v``
+     - 18.3 MB, 36.6 MB
+   * - Parasitics
+     - ``orx_cal.spef``
+     - 135.5 MB
+
+For the GDS, note that both SRAM macros are cells without shapes, that the
+kit has no LVS deck, so sign-off traced the GDS's metal and vias to the
+cells' pins without extracting devices, and that its DRC deck ran on 83 of
+the die's 414 windows in run 05.
+
+``make views-check`` reads the port slacks that a top sees through the LEF,
+the Liberty and the views' SDC, and compares them with the block's own
+timing on the flat netlist and SPEF, in every mode at SS and FF. On run 05
+it passes, with every port within 4 ps or inside a known difference of
+``views/port_slack_known.toml``, whose reasons are written there. The
+differences below are the top's slack less the block's. Apart from the
+static ``scan_out`` pins, a top that times the block through the views reads
+more slack than the block has, so it should keep these differences as
+margin at those ports or time the paths flat with the netlist and SPEF.
+
+.. list-table:: Port slack through the views against the block's own, run 05, ps
+   :header-rows: 1
+
+   * - Class
+     - Ports and check
+     - Difference
+     - Bound of the class
+   * - Within tolerance
+     - setup at every clocked output
+     - +0.2 to +0.7
+     - -4 to +4
+   * - OCV, input setup
+     - rx, ``lrn_ready``, AHB inputs, ``ahb_hresetn``, ``scan_in`` in
+       ``shift``
+     - +13.1 to +39.3 on the functional clocks, +17.4 to +49.2 on
+       ``scan_clk``, the most at ``ahb_hresetn`` in ``shift`` at SS
+     - 0 to +60
+   * - OCV, input hold
+     - the same inputs
+     - +8.7 to +25.4 on the functional clocks, +13.8 to +30.3 on
+       ``scan_clk``
+     - 0 to +35
+   * - Late clock to output
+     - hold at every clocked output
+     - +6.2 to +23.3 on the functional clocks, +8.8 to +29.0 on
+       ``scan_clk``
+     - 0 to +30
+   * - Unclocked inputs
+     - setup of ``dsp_rst_n``, ``orx_rst_n``, ``ahb_hresetn`` and
+       ``scan_pulses``
+     - +15.6 to +435.5
+     - 0 to +550
+   * - Static ``scan_in``
+     - setup in ``func`` and ``capture``
+     - +120.2 to +392.5
+     - 0 to +550
+   * - Static ``scan_out``
+     - setup in ``func`` and ``capture``
+     - -339.1 to -192.1
+     - -550 to 0
 
 Open items
 ----------
 
-.. list-table:: Misses of run 03 that concern the top
+Run 05 passes sign-off, and the misses of run 03 that concerned the top are
+closed in it: the SRAM clocks below gated nets, setup and hold, the
+unbuffered clock pins and the missing views. Two of our own clock checks
+still miss at SS, and both stay listed in ``signoff/pending``.
+
+.. list-table:: Open items of run 05 that concern the top
    :header-rows: 1
 
    * - Item
-     - Run 03
+     - Run 05
      - State
-   * - SRAM clocks
-     - the clocks of ``u_acc_mem[0]`` and ``u_acc_mem[2]`` hang below gated
-       clock nets, so four testbench runs fail on the final netlist
-     - fixed in the flow at global routing for the next run. Run 03's
-       netlist must not be used for gate-level simulation at the top.
-   * - Setup
-     - -0.5 ps at one ``ref_gen`` endpoint (``func`` and ``capture``, SS)
-     - the RTL now registers the amplitude ahead of that multiplier
-   * - Hold in the test modes
-     - -30 ps from ``ahb_hresetn`` into the ORx reset synchronizer
-       (``shift``, SS), -5 ps on ``ahb_haddr`` (``capture``)
-     - the flow's constraints now time the functional ports on
-       ``scan_clk`` too, so hold repair sees these paths
-   * - Hold at the SRAMs
-     - -17 ps at the chip enable of ``u_cap_bank[13]`` (FF)
-     - left for a routed ECO
-   * - Clock pins
-     - each clock pin drives the flops of its clock root with no buffer
-       between
-     - open, and the fix will change the clock pin load
+   * - ``dsp_clk`` insertion
+     - 351.0 ps at SS against 350 ps, at ``u_equalizer/e0_i[11]`` in
+       ``func`` and ``capture``, because the clock port buffer added a stage
+     - open. The mean arrival above includes it.
    * - Shift skew
-     - 99.3 ps at SS against 80 ps, between ``scan_lockup_6_4`` and
-       ``u_cap_bank[11]``
-     - open
+     - 91.3 ps at SS against 80 ps, between ``scan_lockup_5_3`` and
+       ``u_dsp_regs/register_rdata[15]``
+     - open. Hold in ``shift`` is met at every corner (+3.8 ps at worst),
+       and the shift simulation passes.
    * - Tester protocol
      - the protocol's margins have not been checked against the routed
        clock trees
      - open
-   * - Views
-     - not written
-     - ``make views`` on the closing run
