@@ -19,6 +19,10 @@ unset_timing_derate
 if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
   read_spef -corner $corner $::env(FLOW_SPEF)
   set parasitics "parasitics from [file tail $::env(FLOW_SPEF)]"
+} elseif {[info exists ::env(FLOW_PARASITICS)] && $::env(FLOW_PARASITICS) eq "global_routing"} {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -global_routing
+  set parasitics "global route parasitics"
 } else {
   estimate_parasitics -placement
   set parasitics "placement parasitics"
