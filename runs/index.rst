@@ -70,3 +70,13 @@ reaches them.
      - 0
      - 10,412 um\ :sup:`2`
      - Closing run: built by make from a clean checkout, signed off (sign-off's worst setup +25.5 ps, hold +3.8 ps)
+   * - 06
+     - release 1.0, a620bab (tag v1.0)
+     - GDS, views and full sign-off from a clean checkout, ``SIGNOFF PASS``
+     - +10.1 ps
+     - 0
+     - +11.7 ps
+     - 0
+     - 0
+     - 10,412 um\ :sup:`2`
+     - Release run: the layout and figures of run 05, views rebuilt equal

@@ -15,7 +15,19 @@ sign-off writes to ``runs/signoff.csv`` came out the same, so the file is
 unchanged. The views that make wrote equal the committed ones, which
 sign-off's ``rebuilt`` check confirms for the LEF and the nine Liberty
 files. The pictures, paths and own-check figures of ``r05_closure.rst``
-therefore hold for the release. The ECO stage again passed the database
+therefore hold for the release.
+
+``signoff run signoff/orx_cal.toml --release -j 6`` on the same clone and
+build, with its own output folder, passed the release bars in 48 minutes::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS orx_cal: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The two own-check misses in ``signoff/pending`` (``dsp_clk`` insertion and
+shift skew) are our own checks, which sign-off does not make, so they do
+not hold the release back; ``make own-checks`` still fails on them.
+
+The ECO stage again passed the database
 unchanged::
 
     worst slack max 25.5

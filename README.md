@@ -12,19 +12,21 @@ and 4 accumulation register files.
 
 ![Routed block by unit, run 05](runs/img/r05_final.png)
 
-**Release 1.0** (tag `v1.0`). **Sign-off: SIGNOFF PASS** on run 05, the
-closing run: `make signoff RECORD=1` at commit `9ab84f8` gave 29 passing
-checks, and `frozen`, `antenna`, `levels`, `faults` and `record` had nothing
-to judge. Run 05 was built by make from a clean checkout of `49f2617`
-through detailed routing, and its ECO, final, GDS and sign-off stages by
-make after the ECO fix of `95d2aba`. No database was marked current by hand.
-The release changes no input of the layout since then. It adds the views to
-`make signoff` and their comparison to sign-off's `rebuilt` check. Two of
-our own checks miss, listed in `signoff/pending` and under What is open.
+**Release 1.0** is commit `a620bab`, tagged `v1.0`. **Sign-off: SIGNOFF
+PASS.** `make signoff RECORD=1` on a fresh clone of `a620bab`, with an
+empty build folder and every stage made by make, gave 29 passing checks,
+and `frozen`, `antenna`, `levels`, `faults` and `record` had nothing to
+judge (run 06, 203 minutes). Its layout equals that of run 05, the closing
+run, and its figures in `runs/signoff.csv` are the same, so the table below
+quotes run 05. `signoff run signoff/orx_cal.toml --release` on the same clone gave
+SIGNOFF PASS with the release bars (30 checks pass, `record` within 2% of
+`runs/signoff.csv`).
+Two of our own checks miss, listed in `signoff/pending` and under What is
+open.
 
 ## Targets and results
 
-| Target | Limit | Measured (run 05: layout of `49f2617` with the ECO stage of `95d2aba`, sign-off at `9ab84f8`, unless noted) | Source |
+| Target | Limit | Measured (run 05: layout of `49f2617` with the ECO stage of `95d2aba`, sign-off at `9ab84f8`; run 06 of release `a620bab` gave the same, unless noted) | Source |
 |---|---|---|---|
 | Equalizer capacity | at least 491.52 MSps | 500 MSps (`bench_eq_msps`) | bench run `capacity` |
 | Equalizer latency, FIFO read register to output register | at most 15 cycles | 13 cycles | equalizer unit bench |
@@ -144,8 +146,11 @@ across a hierarchy does not apply to it.
   branches on the domains' mean latency (run 03) and on the midpoints of
   their ranges (run 05) have not closed it. Listed as `clock_skew` in
   `signoff/pending`.
-- So `make own-checks` fails on these two items, and `signoff run
-  --release`, which allows nothing open, is not expected to pass.
+- So `make own-checks` fails on these two items. They are our own limits'
+  checks, which sign-off does not make, so its release verdict passes with
+  them open. A trial at global route (run 07, `flow/trials/`, not part of
+  `make`) moves late clock-gate branches and lockup latches up the tree and
+  pads an early branch.
 - Most of the 4,152 hold buffers sit on scan paths between flops under
   different clock-gate subtrees (2,829 of 3,599 in run 04's count).
   Stitching the chains by subtree is not done.
