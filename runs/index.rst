@@ -80,3 +80,13 @@ reaches them.
      - 0
      - 10,412 um\ :sup:`2`
      - Release run: the layout and figures of run 05, views rebuilt equal
+   * - 07
+     - run 05's tree stage, ``flow/trials`` by hand
+     - global route (detailed route not finished)
+     - +10.7 ps
+     - 0
+     - +15.0 ps
+     - 0
+     - not run
+     - not measured
+     - Clock branch trial: late gates and lockups up the tree, early gate padded
