@@ -86,7 +86,7 @@ reaches them.
      - +10.7 ps
      - 0
      - +15.0 ps
-     - 0
+     - not read
      - not run
      - not measured
      - Clock branch trial: late gates and lockups up the tree, early gate padded
