@@ -82,11 +82,11 @@ reaches them.
      - Release run: the layout and figures of run 05, views rebuilt equal
    * - 07
      - run 05's tree stage, ``flow/trials`` by hand
-     - global route (detailed route not finished)
+     - final database, own checks (no sign-off)
      - +10.7 ps
      - 0
      - +15.0 ps
      - not read
-     - not run
+     - 0
      - not measured
      - Clock branch trial: late gates and lockups up the tree, early gate padded

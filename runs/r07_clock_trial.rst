@@ -142,11 +142,44 @@ the path of ``clock_trim.tcl``.
 Routed result
 -------------
 
-The trial's global route was then copied to ``5_2_route``'s input and
-routed with ``drt.tcl`` on twelve threads, as the flow does. The first
-attempt ran beside the release's sign-off and was killed for memory. The
-second was in its third of seven router iterations when this record was
-written (2,959 violations after the first, against 2,747 for run 05), so
-no routed figure of the trial is in yet, and the prediction above is
-unchecked. The trial's global route has 237 hold buffers more from its own
-repair than run 05's.
+The trial's global route was routed with ``drt.tcl`` on twelve threads, as
+the flow does, then ``eco_extract.tcl``, ``eco.tcl`` and ``final.tcl``. The
+first routing attempt ran beside the release's sign-off and was killed for
+memory; the second ended with no violation, and the ECO passed the
+database unchanged (flow constraints, extraction)::
+
+    worst slack max 28.3
+    worst slack min 2.9
+    ECO: no hold miss, the routed database passes unchanged
+
+Own clock checks on the trial's final database with its SPEF::
+
+    insertion    6_final func ss dsp_clk        344.3 ps    <= 350 ps  PASS  u_basis_acc/acc_count[14]$_SDFF_PP0_/CLK
+    skew         6_final func ss orx_clk         50.2 ps     <= 80 ps  PASS  u_orx_regs/drop_count[0]$_SDFF_PP0_/CLK against scan_lockup_4_1/CLK
+    skew         6_final shift ss scan_clk       84.0 ps     <= 80 ps  MISS  u_orx_regs/drop_count[0]$_SDFF_PP0_/CLK against u_capture/u_cap_bank[9].u_sram/u_macro/clk
+    check_clock_limits: 9 reports, 1 misses, 0 unreadable
+
+.. list-table:: Routed, SPEF, own checks at SS
+   :header-rows: 1
+
+   * - Figure
+     - Run 05
+     - Trial
+   * - ``dsp_clk`` insertion
+     - 351.0 ps (miss)
+     - 344.3 ps
+   * - ``dsp_clk`` skew
+     - 60.6 ps
+     - 57.9 ps
+   * - ``orx_clk`` skew
+     - 35.5 ps
+     - 50.2 ps
+   * - shift skew SS, TT, FF
+     - 91.3, 62.9, 48.5 ps (SS miss)
+     - 84.0, 65.7, 55.6 ps (SS miss)
+
+So the trial closes the insertion miss with 5.7 ps to spare and takes 7 ps
+off the shift skew, which still misses at SS. Its extremes are now an
+``orx_clk`` flop and the SRAM clock pin of ``u_cap_bank[9]``, which the
+macro clock hang of the tree stage leaves as the earliest ``dsp_clk``
+sink. Sign-off was not run on the trial, so its timing is the flow's only.
