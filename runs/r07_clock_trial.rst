@@ -137,7 +137,7 @@ environment (``FLOW_HOME``, ``FLOW_BUILD``, ``FLOW_THREADS=4``)::
         FLOW_REPORT=clocks_shift_ss.txt openroad -exit flow/scripts/report_clocks.tcl
 
 The trial ran these scripts from another folder, where they differ only in
-the path of ``clock_trim.tcl``.
+the path of ``clock_trim.tcl`` and one comment line.
 
 Routed result
 -------------

@@ -150,7 +150,9 @@ across a hierarchy does not apply to it.
   checks, which sign-off does not make, so its release verdict passes with
   them open. A trial at global route (run 07, `flow/trials/`, not part of
   `make`) moves late clock-gate branches and lockup latches up the tree and
-  pads an early branch.
+  pads an early branch. Routed, it gives 344.3 ps of `dsp_clk` insertion
+  (passes) and 84.0 ps of shift skew at SS (still a miss), with no sign-off
+  run on it.
 - Most of the 4,152 hold buffers sit on scan paths between flops under
   different clock-gate subtrees (2,829 of 3,599 in run 04's count).
   Stitching the chains by subtree is not done.
