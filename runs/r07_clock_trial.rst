@@ -137,7 +137,7 @@ environment (``FLOW_HOME``, ``FLOW_BUILD``, ``FLOW_THREADS=4``)::
         FLOW_REPORT=clocks_shift_ss.txt openroad -exit flow/scripts/report_clocks.tcl
 
 The trial ran these scripts from another folder, where they differ only in
-the path of ``clock_trim.tcl`` and one comment line.
+the path of ``clock_trim.tcl``, two comment lines and the removal of an unloaded delay buffer, written inline in place of a procedure (it never fired in the trial).
 
 Routed result
 -------------

@@ -121,19 +121,6 @@ proc clock_branches {} {
   return [list $branches $ungated $latencies]
 }
 
-proc remove_clock_buffer {driver} {
-  set input [[$driver findITerm A] getNet]
-  set output [[$driver findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $output
-}
-
 proc report_clock_branches {} {
   lassign [clock_branches] branches ungated latencies
   dict for {clock range} $ungated {
@@ -202,7 +189,9 @@ proc trim_clock_branches {branches ungated} {
       }
     }
     if {!$loads} {
-      remove_clock_buffer $driver
+      set output [[$driver findITerm Y] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $output
     }
   }
 

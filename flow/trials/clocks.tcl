@@ -1,4 +1,4 @@
-# Clock branches and lockup latches on the global route, then repair
+# Clock branches and lockup latches on the global route
 source flow/scripts/common.tcl
 read_views
 read_stage 5_1_grt
