@@ -74,8 +74,8 @@ bench through `signoff run --only lock,design,bench`. CI (`.ci/run`) runs
 it in one lane, mutants and coverage in a second, and in a third the flow
 through global placement with its gate on constraints, supplies and macros,
 early sign-off on the placed database and the floorplan check. CI passed in
-977 s on the machine's CI for `62ac09e`, within its 20-minute aim. CI does
-not route.
+1,100 s on a fresh clone of `772c375` with an empty HOME on this machine's 15
+cores, within its 20-minute aim. CI does not route.
 
 The full pass is
 
@@ -132,7 +132,7 @@ across a hierarchy does not apply to it.
   and skew, SLVT share and utilization, the scan trace and shift, the
   four-state reset and the clock controller simulations of the final
   netlist, and the views' port slacks.
-- CI within 20 minutes (977 s).
+- CI within 20 minutes (1,100 s on `772c375`).
 
 ## What is open
 
