@@ -35,7 +35,7 @@ FLOW_OPENROAD = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(F
 flow_stage = mkdir -p $(FLOW_LOGS) && $(FLOW_OPENROAD) $(FLOW_DIR)/scripts/$(1).tcl > $(FLOW_LOGS)/$(2).log 2>&1 \
 	|| { tail -20 $(FLOW_LOGS)/$(2).log; exit 1; }
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-ci flow-report flow-feed
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-clocks flow-route flow-eco flow-final flow-ci flow-report flow-feed
 
 # synthesis, which reads no constraints but the clock period in config.mk
 $(FLOW_RESULTS)/1_synth.v: $(FLOW_VERILOG) $(FLOW_DIR)/config.mk
@@ -91,11 +91,29 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_SDC) $(FLOW_CONS
 		$(FLOW_DIR)/scripts/common.tcl
 	$(call flow_stage,grt,5_1_grt)
 
+# Clock branches on the global route: the tree builder pads each clock
+# gate's branch by its placement estimate, and global-route parasitics show
+# the routed order (run 07). A late gate moves up past its delay buffer, an
+# early one gets a pad, a late lockup latch moves up past its leaf buffer.
+# Repair runs in a session of its own, since repair_timing stops with
+# EST-0104 after an incremental route in the same session.
+FLOW_CLOCK_SCRIPTS := $(FLOW_DIR)/scripts/clock_trim.tcl $(FLOW_DIR)/scripts/macro_clocks.tcl $(FLOW_DIR)/scripts/common.tcl
+
+$(FLOW_RESULTS)/5_1_clocks_edit.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_SDC) $(FLOW_CONSTRAINTS) $(FLOW_DIR)/scripts/clocks.tcl \
+		$(FLOW_CLOCK_SCRIPTS)
+	$(call flow_stage,clocks,5_1_clocks_edit)
+
+$(FLOW_RESULTS)/5_1_clocks.odb: $(FLOW_RESULTS)/5_1_clocks_edit.odb $(FLOW_SDC) $(FLOW_CONSTRAINTS) \
+		$(FLOW_DIR)/scripts/clocks_repair.tcl $(FLOW_CLOCK_SCRIPTS)
+	$(call flow_stage,clocks_repair,5_1_clocks)
+
+flow-clocks: $(FLOW_RESULTS)/5_1_clocks.odb
+
 # Detailed routing is half the flow's time, so it gets twelve threads; the
 # count is fixed, since the router's result depends on it. The setting is
 # private, so that the stages before it, when made on its behalf, keep four.
 $(FLOW_RESULTS)/5_2_route.odb: private FLOW_THREADS := 12
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_DIR)/scripts/drt.tcl
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_clocks.odb $(FLOW_DIR)/scripts/drt.tcl
 	$(call flow_stage,drt,5_2_route)
 
 # Hold misses that routing leaves get delay cells on the routed database,
@@ -106,7 +124,7 @@ $(FLOW_RESULTS)/5_2_route.spef: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_DIR)/script
 	$(call flow_stage,eco_extract,5_2_extract)
 
 $(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route.spef $(FLOW_SDC) $(FLOW_CONSTRAINTS) \
-		$(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/common.tcl
+		$(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/shift_pads.tcl $(FLOW_DIR)/scripts/macro_clocks.tcl $(FLOW_DIR)/scripts/common.tcl
 	$(call flow_stage,eco,5_3_eco)
 
 flow-eco: $(FLOW_RESULTS)/5_3_eco.odb

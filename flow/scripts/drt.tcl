@@ -1,7 +1,7 @@
 # Detailed routing, then fill
 source flow/scripts/common.tcl
 read_views
-read_stage 5_1_grt
+read_stage 5_1_clocks
 
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build_dir/reports/antennas.rpt

@@ -1,4 +1,5 @@
-# Routed ECO: delay cells on the hold misses that routing leaves
+# Routed ECO: shift balance pads, then delay cells on the hold misses that
+# routing leaves
 source flow/scripts/common.tcl
 read_views
 read_stage 5_2_route
@@ -14,10 +15,15 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# The database passes unchanged when nothing misses hold. A miss is
-# repaired to 5 ps.
-if {[sta::worst_slack_cmd min] >= 0} {
-  puts "ECO: no hold miss, the routed database passes unchanged"
+# Pads on the scan branches, from the routed arrivals (shift_pads.tcl)
+source flow/scripts/macro_clocks.tcl
+source flow/scripts/shift_pads.tcl
+set shift_pads [shift_pads_needed]
+
+# The database passes unchanged when no pad is needed and nothing misses
+# hold. A miss is repaired to 5 ps.
+if {![dict size $shift_pads] && [sta::worst_slack_cmd min] >= 0} {
+  puts "ECO: no pad and no hold miss, the routed database passes unchanged"
   write_stage 5_3_eco
   exit
 }
@@ -38,6 +44,11 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+if {[dict size $shift_pads]} {
+  puts "ECO: [add_shift_pads $shift_pads] shift pads"
+  puts "Shift balance with the pads, their own nets without parasitics: [dict map {domain range} [shift_ranges] {format {%.1f to %.1f} {*}$range}] ps"
+  report_worst_slack -min -digits 1
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
 detailed_placement

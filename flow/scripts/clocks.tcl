@@ -6,7 +6,7 @@ read_timing flow/orx_cal_flow.sdc
 macro_hold_margin
 set_global_routing_layer_adjustment M2-M7 0.25
 source flow/scripts/macro_clocks.tcl
-source flow/trials/clock_trim.tcl
+source flow/scripts/clock_trim.tcl
 
 lassign [report_clock_branches] branches ungated latencies
 global_route -start_incremental

@@ -7,7 +7,7 @@ macro_hold_margin
 set_global_routing_layer_adjustment M2-M7 0.25
 source $platform_dir/setRC.tcl
 source flow/scripts/macro_clocks.tcl
-source flow/trials/clock_trim.tcl
+source flow/scripts/clock_trim.tcl
 report_clock_branches
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
