@@ -124,7 +124,7 @@ $(FLOW_RESULTS)/5_2_route.spef: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_DIR)/script
 	$(call flow_stage,eco_extract,5_2_extract)
 
 $(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route.spef $(FLOW_SDC) $(FLOW_CONSTRAINTS) \
-		$(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/shift_pads.tcl $(FLOW_DIR)/scripts/macro_clocks.tcl $(FLOW_DIR)/scripts/common.tcl
+		$(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/shift_pads.tcl $(FLOW_CLOCK_SCRIPTS)
 	$(call flow_stage,eco,5_3_eco)
 
 flow-eco: $(FLOW_RESULTS)/5_3_eco.odb

@@ -195,24 +195,29 @@ proc trim_clock_branches {branches ungated} {
     }
   }
 
-  # insert_buffer's legalizer crashes outside a placement session here, so
-  # the pad is made by hand and legalized with the rest.
   set pads 0
   foreach gate $padded {
-    set clock_pin [$gate findITerm CLK]
-    set net [$clock_pin getNet]
-    set name branch_pad_[incr pads]
-    set pad [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$pad findITerm A] connect $net
-    [$pad findITerm Y] connect $output
-    $clock_pin disconnect
-    $clock_pin connect $output
-    lassign [$gate getLocation] x y
-    $pad setLocation $x $y
-    $pad setPlacementStatus PLACED
+    insert_clock_pad [$gate findITerm CLK] branch_pad_[incr pads]
   }
+}
+
+# A BUFx4 between a clock pin and its net, at the pin's cell, for the
+# caller to legalize and route. insert_buffer's legalizer crashed outside a
+# placement session here (run 07), so the pad is made by odb.
+proc insert_clock_pad {clock_pin name} {
+  set block [ord::get_db_block]
+  set net [$clock_pin getNet]
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$pad findITerm A] connect $net
+  [$pad findITerm Y] connect $output
+  $clock_pin disconnect
+  $clock_pin connect $output
+  lassign [[$clock_pin getInst] getLocation] x y
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+  return $pad
 }
 
 # A lockup latch opens on the falling edge, which reaches it 10 to 20 ps

@@ -17,6 +17,7 @@ report_worst_slack -min -digits 1
 
 # Pads on the scan branches, from the routed arrivals (shift_pads.tcl)
 source flow/scripts/macro_clocks.tcl
+source flow/scripts/clock_trim.tcl
 source flow/scripts/shift_pads.tcl
 set shift_pads [shift_pads_needed]
 

@@ -120,31 +120,17 @@ proc shift_pads_needed {} {
   return [dict create dsp_clk $dsp orx_clk $orx]
 }
 
-# Each pad is a BUFx4 beside the scan gate, between the gate's clock pin
-# and its net, made by odb (insert_buffer's legalizer crashed outside a
-# placement session, run 07); the caller legalizes and routes it.
+# Each pad goes between the scan gate's clock pin and its net
+# (insert_clock_pad in clock_trim.tcl); the caller legalizes and routes it.
 proc add_shift_pads {needed} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set roots {dsp_clk u_occ_dsp orx_clk u_occ_orx}
   set tags {dsp_clk dsp orx_clk orx}
   set count 0
   dict for {domain pads} $needed {
-    set gate [$block findInst [dict get $roots $domain]/u_scan_gate/u_icg]
-    set clock_pin [$gate findITerm CLK]
-    lassign [$gate getLocation] x y
+    set clock_pin [[$block findInst [dict get $roots $domain]/u_scan_gate/u_icg] findITerm CLK]
     for {set i 0} {$i < $pads} {incr i} {
-      set name shift_pad_[dict get $tags $domain]_[incr count]
-      set pad [odb::dbInst_create $block $master $name]
-      set net [$clock_pin getNet]
-      set output [odb::dbNet_create $block ${name}_net]
-      $output setSigType CLOCK
-      [$pad findITerm A] connect $net
-      [$pad findITerm Y] connect $output
-      $clock_pin disconnect
-      $clock_pin connect $output
-      $pad setLocation $x $y
-      $pad setPlacementStatus PLACED
+      insert_clock_pad $clock_pin shift_pad_[dict get $tags $domain]_[incr count]
     }
   }
   return $count
