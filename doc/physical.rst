@@ -274,9 +274,33 @@ more, from run 03's estimates against its routed extraction (run 04's
 record): the SRAM clock pins 20 ps more hold uncertainty, since the
 register tree came out faster and the SRAMs' long clock wires slower than
 estimated, and the test-mode inputs 25 ps of hold margin in the flow
-constraints. After detailed routing, ``flow/scripts/eco.tcl`` extracts the
-layout and repairs any hold miss that is left with delay cells, routing
-only the touched nets again; with none, the database passes unchanged.
+constraints.
+
+Two steps correct the trees where the tree stage's placement estimate and
+the routed layout disagree (run 07 tried both by hand, run 08 in make):
+
+#. After global routing, ``flow/scripts/clocks.tcl`` reads each domain's
+   latencies with global-route parasitics, which put the clock-gate
+   branches in the routed order where the placement estimate did not. The
+   tree builder takes each clock gate as one sink and pads its branch by
+   its own estimate: a gate whose branch lies after the domain's ungated
+   flops moves up past the delay buffer that drives it, a branch more than
+   18 ps before them gets a BUFx4 ahead of its gate, and a lockup latch
+   later than its domain's ungated flops moves up past its leaf buffer
+   (``flow/scripts/clock_trim.tcl``). The latches open on the falling edge,
+   10 to 20 ps after the rising edge reaches the flops of their leaf. The
+   edits are made inside an incremental global route, and the repair runs
+   in a session of its own (``clocks_repair.tcl``), since ``repair_timing``
+   stops with EST-0104 after an incremental route in the same session.
+#. After detailed routing, ``flow/scripts/eco.tcl`` reads the extracted
+   layout. It first measures each domain's ``scan_clk`` latency range at SS
+   and gives the dsp and orx scan branches the number of BUFx4 pads, up to
+   three each, that brings the spread over all domains nearest to the best
+   reachable; it adds none unless that gains 4 ps
+   (``flow/scripts/shift_pads.tcl``). Those branches run only in shift, so
+   functional timing and insertion delay stay as they are. It then repairs
+   any hold miss that is left with delay cells and routes only the touched
+   nets again. With no pad and no hold miss, the database passes unchanged.
 
 Constraints
 -----------
@@ -362,9 +386,14 @@ Flow and checks
      - SRAM clock buffers moved to matching tree nets, global routing,
        repair with routed parasitics, and flavour recovery on paths with
        slack
-   * - ``flow-route``, ``flow-final``
-     - detailed routing and fill, then the final database, DEF, netlist,
-       SPEF and GDS
+   * - ``flow-clocks``
+     - clock-gate branches and lockup latches moved on the global route
+       (``5_1_clocks_edit``), then repair with global-route parasitics
+       (``5_1_clocks``)
+   * - ``flow-route``, ``flow-eco``, ``flow-final``
+     - detailed routing and fill; extraction, shift pads and hold delay
+       cells on the routed database (``5_3_eco``); then the final
+       database, DEF, netlist, SPEF and GDS
    * - ``flow-feed``
      - the feed points for the drop check, committed as
        ``signoff/orx_cal.feed.toml``

@@ -90,8 +90,13 @@ for {set attempt 1} {1} {incr attempt} {
     error "ECO route failed: $message"
   }
   foreach {line pin} $pins {
+    # The router prints the name as the database holds it, brackets
+    # escaped; a name without escapes is tried second.
     set name [string map {\\ {}} $pin]
-    set inst [$block findInst [file dirname $name]]
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [file dirname $name]]
+    }
     if {$inst eq "NULL"} {
       error "ECO: no instance for pin $pin"
     }
