@@ -28,7 +28,12 @@ if {![dict size $shift_pads] && [sta::worst_slack_cmd min] >= 0} {
   write_stage 5_3_eco
   exit
 }
-set hold_margin 5
+
+# With pads, every net is routed again below (see there), which moved
+# slack by up to 7 ps elsewhere ('signoff help closing'), so hold is
+# repaired to 10 ps then.
+set reroute_all [dict size $shift_pads]
+set hold_margin [expr {$reroute_all ? 10 : 5}]
 
 # Delay cells
 # Only the new buffers may move: every other cell is locked while they are
@@ -57,7 +62,12 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Nets of the new cells lose their wires and are routed again
+# Nets of the new cells lose their wires and are routed again. Routing
+# only those after a shift pad (run 08) left 504 spacing violations on M1
+# and M2 in untouched areas, which two passes did not reduce, then stopped
+# with DRT-1231 on an untouched net, and the retry doubled the violations.
+# So with pads every signal net loses its wires and is routed again along
+# its guides, as the flow's own detailed routing does.
 set touched {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} {
@@ -66,6 +76,13 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+if {$reroute_all} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
   }
