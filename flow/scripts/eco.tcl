@@ -99,7 +99,9 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 # The router can stop on a pin of an untouched net that has lost its access
 # point (DRT-1231). That net's wires go as well, and the route runs again.
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -variable route_log {detailed_route -output_drc $build_dir/reports/route_eco_drc.rpt -droute_end_iter 64 -verbose 1}} message]} {
+  # tee runs the command as given, without substitution, so the report's
+  # path goes in already substituted.
+  if {![catch {tee -variable route_log [list detailed_route -output_drc $build_dir/reports/route_eco_drc.rpt -droute_end_iter 64 -verbose 1]} message]} {
     break
   }
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
