@@ -96,13 +96,15 @@ covering item marked open has not passed yet.
      - medium
      - Short roots are padded with the same buffer type driving a matched
        wire length. Shift skew is measured at SS, TT and FF.
-     - open: ``make flow-clock-checks`` at SS, TT and FF. The scan branches
-       are padded with BUFx4 beside each scan gate, not with matched wire.
-       Padding on the domains' mean latency left 99 ps at SS, 70 ps at TT
-       and 57 ps at FF (run 03). Padding on the midpoints of their ranges
-       left 91.3 ps at SS, 62.9 ps at TT and 48.5 ps at FF (run 05), so SS
-       still misses, set by a late lockup latch against the earliest
-       ``dsp_clk`` register
+     - closed on run 08's layout by ``make flow-clock-checks`` at SS, TT
+       and FF: 57.0, 47.0 and 50.8 ps. The scan branches are padded with
+       BUFx4 beside each scan gate, not with matched wire. Padding on the
+       domains' mean latency left 99 ps at SS, 70 ps at TT and 57 ps at FF
+       (run 03), on the midpoints of their ranges 91.3, 62.9 and 48.5 ps
+       (run 05). Run 08 adds a pad on the dsp scan branch decided from the
+       routed extraction, after the clock branch step at global route. Run
+       08 is not signed off (clock slew at two lockup latches), so release
+       1.0 still carries the run 05 figures
    * - 10
      - At ``TAPS`` = 4 an AHB access to the active accumulation pair would
        wait a whole capture, and a swap during accumulation splits a sum.

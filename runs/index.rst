@@ -90,3 +90,13 @@ reaches them.
      - 0
      - not measured
      - Clock branch trial: late gates and lockups up the tree, early gate padded
+   * - 08
+     - flow of 48befb8, ECO of 91da43b, views e741569
+     - GDS, views, full sign-off and own checks, ``SIGNOFF FAIL`` (clock slew)
+     - +10.7 ps
+     - 0
+     - +15.0 ps
+     - 0
+     - 0
+     - 10,430 um\ :sup:`2`
+     - Clock branch step in make and routed shift pads: own checks pass (insertion 343.6 ps, shift skew 57.0 ps), clock slew 75.2 ps at two lockup latches

@@ -183,3 +183,7 @@ off the shift skew, which still misses at SS. Its extremes are now an
 ``orx_clk`` flop and the SRAM clock pin of ``u_cap_bank[9]``, which the
 macro clock hang of the tree stage leaves as the earliest ``dsp_clk``
 sink. Sign-off was not run on the trial, so its timing is the flow's only.
+
+Since ``9d3d920`` these scripts are part of the flow, in ``flow/scripts/``
+(the ``flow-clocks`` stages); run 08 made them by make and gave the same
+figures.

@@ -10,45 +10,54 @@ memory polynomial that firmware solves. It is built in ASAP7 at 1.0 GHz
 controllers and three modes (`func`, `shift`, `capture`), 16 capture SRAMs
 and 4 accumulation register files.
 
-![Routed block by unit, run 05](runs/img/r05_final.png)
+![Routed block by unit, run 08](runs/img/r08_final.png)
 
-**Release 1.0** is commit `a620bab`, tagged `v1.0`. **Sign-off: SIGNOFF
-PASS.** `make signoff RECORD=1` on a fresh clone of `a620bab`, with an
-empty build folder and every stage made by make, gave 29 passing checks,
-and `frozen`, `antenna`, `levels`, `faults` and `record` had nothing to
-judge (run 06, 203 minutes). Its layout equals that of run 05, the closing
-run, and its figures in `runs/signoff.csv` are the same, so the table below
-quotes run 05. `signoff run signoff/orx_cal.toml --release` on the same clone gave
-SIGNOFF PASS with the release bars (30 checks pass, `record` within 2% of
-`runs/signoff.csv`).
-Two of our own checks miss, listed in `signoff/pending` and under What is
-open.
+**Release 1.0** is commit `a620bab`, tagged `v1.0`. **Sign-off of release
+1.0: SIGNOFF PASS.** `make signoff RECORD=1` on a fresh clone of `a620bab`,
+with an empty build folder and every stage made by make, gave 29 passing
+checks, and `frozen`, `antenna`, `levels`, `faults` and `record` had
+nothing to judge (run 06, 203 minutes). Its layout equals that of run 05,
+whose figures `runs/signoff.csv` holds. `signoff run signoff/orx_cal.toml
+--release` on the same clone gave SIGNOFF PASS with the release bars (30
+checks pass). Two of our own checks miss on that layout (`dsp_clk`
+insertion delay and shift skew).
+
+**Main after the release (run 08, flow of `48befb8` with the ECO of
+`91da43b`): own checks pass, sign-off does not.** The flow now moves
+clock-gate branches and lockup latches on the global route and pads the
+scan branches from the routed extraction. `make own-checks` passes whole
+on run 08 (`dsp_clk` insertion 343.6 ps, shift skew 57.0 ps at SS), but
+`make signoff RECORD=1` at `e741569` gave SIGNOFF FAIL on `clocks`: 75.2 ps
+of clock slew at TT (limit 60) at two lockup latches that the clock step
+moved onto an upper tree net. Every other check passed. The miss is
+listed in `signoff/pending`, so sign-off now reads SIGNOFF OPEN on this
+layout, and is not signed off. Release 1.0 stays the signed-off layout.
 
 ## Targets and results
 
-| Target | Limit | Measured (run 05: layout of `49f2617` with the ECO stage of `95d2aba`, sign-off at `9ab84f8`; run 06 of release `a620bab` gave the same, unless noted) | Source |
-|---|---|---|---|
-| Equalizer capacity | at least 491.52 MSps | 500 MSps (`bench_eq_msps`) | bench run `capacity` |
-| Equalizer latency, FIFO read register to output register | at most 15 cycles | 13 cycles | equalizer unit bench |
-| Placed cells | about 50,000 (estimate) | 77,702 synthesized at `TAPS` = 2; 81,476 after routing, without fill | sign-off `size`, `flow-cell-checks` |
-| Die | at most 38,400 um2 | 38,390 um2 (223.56 x 171.72 um, notch 77.76 x 69.12 um) | sign-off `goals` |
-| Setup, all modes and corners | 0 ps | +25.5 ps (func and capture, SS); TNS 0 | sign-off `slack` |
-| Hold, all modes and corners | 0 ps | +3.8 ps (shift, FF); +8.7 ps capture, +8.9 ps func | sign-off `slack` |
-| Setup uncertainty 30 / 60 / 120 / 300 ps, hold 8 ps | as given | in every mode's constraints | sign-off `sdc` |
-| Insertion delay, fast clocks | at most 350 ps | `dsp_clk` 351.0 ps at SS (miss), 260.4 TT, 211.2 FF; `orx_clk` 288.5 / 209.4 / 169.3 ps | `make flow-clock-checks` |
-| Skew, every domain and mode | at most 80 ps | func and capture 60.6 ps at most; shift 91.3 ps at SS (miss), 62.9 TT, 48.5 FF | `make flow-clock-checks` |
-| Clock slew | at most 60 ps (TT) | 57.7 ps | sign-off `clocks` |
-| SLVT share of cells | at most 32% | 27.34% by count (25.93% by area) | `make flow-cell-checks` |
-| Static IR drop per rail | at most 3% | 2.57% VDD (18.0 mV), 2.37% VSS (16.6 mV), at 134.98 mW | sign-off `ir` |
-| Routing | no violation | 0 global-route overflow; 0 detailed-route violations; 431,711 um of wire, 826,542 vias | sign-off `routing` |
-| DRC and LVS of the GDS | clean | clean | sign-off `drc`, `lvs` |
-| Gate-level bench | every run, from random starts and all ones | passes on the final netlist | sign-off `gatesim` |
-| Equivalence | proven | final netlist against the synthesized one: 101 outputs and 6,248 registers proved; against the RTL: 101 outputs and 6,280 of 6,288 registers proved, and 8 compare points rest on 64 random runs of 20,000 cycles without a difference | sign-off `equiv`, `rtl` |
-| Clock controller simulation | exact pulse count, no runt | passes on the RTL and on the controllers cut from the final netlist, faults caught | `make occ-sim`, `make netsim` |
-| Scan | 8 chains, balanced | 8 chains of 777 to 778 flops, 7 lockup latches; a random pattern through all chains of the final netlist, 6,361 bits, none failed | `make netsim` |
-| Bench, mutants, coverage | 85% / 70% of mutants, 90% of lines and branches | bench passes; mutants 100% and 100% of control; lines and branches 100% | sign-off `bench`, `mutants`, `coverage` |
-| Hand-off views | equal to the ones rebuilt from the layout | LEF and nine Liberty files from run 05; port slacks within the known differences at SS and FF | sign-off `rebuilt`, `make views-check` |
-| Utilization of the L-shaped core | 53% at the start | 52.7% at the start, 54.68% routed | floorplan log, `flow-cell-checks` |
+| Target | Limit | Release 1.0 (run 05: layout of `49f2617` with the ECO stage of `95d2aba`, sign-off at `9ab84f8`; run 06 of `a620bab` gave the same) | Main (run 08: flow of `48befb8`, ECO of `91da43b`, sign-off at `e741569`) | Source |
+|---|---|---|---|---|
+| Equalizer capacity | at least 491.52 MSps | 500 MSps (`bench_eq_msps`) | 500 MSps | bench run `capacity` |
+| Equalizer latency, FIFO read register to output register | at most 15 cycles | 13 cycles | 13 cycles (RTL unchanged, not rerun) | equalizer unit bench |
+| Placed cells | about 50,000 (estimate) | 77,702 synthesized at `TAPS` = 2; 81,476 after routing, without fill | 77,702 synthesized; 81,726 after routing, without fill | sign-off `size`, `flow-cell-checks` |
+| Die | at most 38,400 um2 | 38,390 um2 (223.56 x 171.72 um, notch 77.76 x 69.12 um) | 38,390 um2 | sign-off `goals` |
+| Setup, all modes and corners | 0 ps | +25.5 ps (func and capture, SS); TNS 0 | +25.9 ps (func and capture, SS); TNS 0 | sign-off `slack` |
+| Hold, all modes and corners | 0 ps | +3.8 ps (shift, FF); +8.7 ps capture, +8.9 ps func | +10.7 ps (every mode, FF) | sign-off `slack` |
+| Setup uncertainty 30 / 60 / 120 / 300 ps, hold 8 ps | as given | in every mode's constraints | as release | sign-off `sdc` |
+| Insertion delay, fast clocks | at most 350 ps | `dsp_clk` 351.0 ps at SS (miss), 260.4 TT, 211.2 FF; `orx_clk` 288.5 / 209.4 / 169.3 ps | `dsp_clk` 343.6 ps at SS, 260.7 TT, 216.7 FF; `orx_clk` 287.8 / 219.3 / 181.2 ps | `make flow-clock-checks` |
+| Skew, every domain and mode | at most 80 ps | func and capture 60.6 ps at most; shift 91.3 ps at SS (miss), 62.9 TT, 48.5 FF | func and capture 57.0 ps at most; shift 57.0 ps at SS, 47.0 TT, 50.8 FF | `make flow-clock-checks` |
+| Clock slew | at most 60 ps (TT) | 57.7 ps | 75.2 ps at `scan_lockup_6_5` (miss, in `signoff/pending`) | sign-off `clocks` |
+| SLVT share of cells | at most 32% | 27.34% by count (25.93% by area) | 27.26% by count (25.89% by area) | `make flow-cell-checks` |
+| Static IR drop per rail | at most 3% | 2.57% VDD (18.0 mV), 2.37% VSS (16.6 mV), at 134.98 mW | 2.57% VDD (18.0 mV), 2.37% VSS (16.6 mV), at 134.99 mW | sign-off `ir` |
+| Routing | no violation | 0 global-route overflow; 0 detailed-route violations; 431,711 um of wire, 826,542 vias | 0 overflow; 0 detailed-route violations; 431,825 um of wire, 827,067 vias | sign-off `routing` |
+| DRC and LVS of the GDS | clean | clean | clean | sign-off `drc`, `lvs` |
+| Gate-level bench | every run, from random starts and all ones | passes on the final netlist | passes on the final netlist | sign-off `gatesim` |
+| Equivalence | proven | final netlist against the synthesized one: 101 outputs and 6,248 registers proved; against the RTL: 101 outputs and 6,280 of 6,288 registers proved, and 8 compare points rest on 64 random runs of 20,000 cycles without a difference | passes (sign-off `equiv` and `rtl`) | sign-off `equiv`, `rtl` |
+| Clock controller simulation | exact pulse count, no runt | passes on the RTL and on the controllers cut from the final netlist, faults caught | passes on the final netlist, faults caught | `make occ-sim`, `make netsim` |
+| Scan | 8 chains, balanced | 8 chains of 777 to 778 flops, 7 lockup latches; a random pattern through all chains of the final netlist, 6,361 bits, none failed | 8 chains, 7 lockup latches; 6,361 bits through all chains, none failed | `make netsim` |
+| Bench, mutants, coverage | 85% / 70% of mutants, 90% of lines and branches | bench passes; mutants 100% and 100% of control; lines and branches 100% | the same figures | sign-off `bench`, `mutants`, `coverage` |
+| Hand-off views | equal to the ones rebuilt from the layout | LEF and nine Liberty files from run 05; port slacks within the known differences at SS and FF | views of run 08 committed in `e741569`; `rebuilt` 11 of 11; port slacks within the known differences | sign-off `rebuilt`, `make views-check` |
+| Utilization of the L-shaped core | 53% at the start | 52.7% at the start, 54.68% routed | 54.73% routed | floorplan log, `flow-cell-checks` |
 
 `TAPS` is 2. The first synthesis at 3 gave 87,216 cells, and 2 comes nearest
 to the planned 50,000. The design is still above that estimate at 2 and is
@@ -74,16 +83,19 @@ bench through `signoff run --only lock,design,bench`. CI (`.ci/run`) runs
 it in one lane, mutants and coverage in a second, and in a third the flow
 through global placement with its gate on constraints, supplies and macros,
 early sign-off on the placed database and the floorplan check. CI passed in
-1,100 s on a fresh clone of `772c375` with an empty HOME on this machine's 15
-cores, within its 20-minute aim. CI does not route.
+544 s on a fresh clone of `9d3d920` with an empty HOME, pinned to 11 cores
+beside a flow run (1,100 s on `772c375` with all 15 cores on the machine
+of the previous session), within its 20-minute aim. CI does not route.
 
 The full pass is
 
     make signoff RECORD=1
 
-It runs synthesis, the floorplan, scan, placement, clock trees, routing,
-the ECO stage and the GDS from a clean checkout (about three hours on this
-machine, 76 minutes of it in detailed routing on twelve threads), writes
+It runs synthesis, the floorplan, scan, placement, clock trees, global
+routing with the clock branch step, detailed routing, the ECO stage with
+the shift pads and the GDS from a clean checkout (about 2.5 hours in run
+08: 43 minutes of detailed routing and 39 of ECO routing on twelve
+threads), writes
 the hand-off views, then runs `signoff run signoff/orx_cal.toml` in full,
 in all three modes at SS, TT and FF, and writes `runs/signoff.csv`. Our own
 checks of the final layout, netlist and views run with `make own-checks`.
@@ -91,7 +103,7 @@ checks of the final layout, netlist and views run with `make own-checks`.
 | Target | What it does |
 |---|---|
 | `make model` | regenerates the committed vectors in `tests/cases/` from `model/` |
-| `make flow-synth`, `flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final` | synthesis, then our own stages to the final database, netlist, SPEF and GDS |
+| `make flow-synth`, `flow-place`, `flow-cts`, `flow-grt`, `flow-clocks`, `flow-route`, `flow-eco`, `flow-final` | synthesis, then our own stages to the final database, netlist, SPEF and GDS |
 | `make views` | the hand-off views in `build/flow/views/`: GDS, LEF, netlist with and without physical cells, SPEF, and Liberty and SDC of each mode at SS, TT and FF |
 | `make views-check`, `views-fault` | the port slacks that a top reads from the views against the block's own timing, and the damaged views that the check must fail |
 | `make flow-report` | placed timing per mode and corner, and the drop estimate |
@@ -123,39 +135,43 @@ across a hierarchy does not apply to it.
 - The layout by `make signoff` from a clean checkout: scan, clock trees,
   global and detailed routing, the routed ECO stage, fill, the final
   database, netlist and SPEF, and the GDS.
-- Every sign-off check on run 05 (`SIGNOFF PASS` at `9ab84f8`). `antenna`
-  has nothing to judge, since the kit has no antenna rules, nor do
-  `frozen`, `levels`, `faults`, and `record` on its first recording.
-- The hand-off views of run 05 in `views/`, with the port-slack comparison
-  passing within its known differences (`views/port_slack_known.toml`).
+- Every sign-off check on release 1.0 (run 05 at `9ab84f8`, run 06 at
+  `a620bab`: `SIGNOFF PASS`). `antenna` has nothing to judge, since the
+  kit has no antenna rules, nor do `frozen`, `levels`, `faults`, and
+  `record` on its first recording.
+- The hand-off views, rebuilt from each signed or recorded layout and
+  compared by `rebuilt` (run 08's in `views/`, 11 of 11 equal).
 - Our own checks, each with a damaged input that it fails: insertion delay
   and skew, SLVT share and utilization, the scan trace and shift, the
   four-state reset and the clock controller simulations of the final
-  netlist, and the views' port slacks.
-- CI within 20 minutes (1,100 s on `772c375`).
+  netlist, and the views' port slacks. `make own-checks` passes whole on
+  run 08: `dsp_clk` insertion 343.6 ps and shift skew 57.0 ps at SS, the
+  two misses of release 1.0.
+- CI within 20 minutes: 544 s on a fresh clone of `9d3d920` with an empty
+  HOME, pinned to 11 of the 15 cores while the flow ran on the other four.
 
 ## What is open
 
-- `dsp_clk` insertion delay: 351.0 ps at SS against 350 ps (run 03: 339.1
-  ps). The buffer between the clock port and the tree, which the clock
-  checks of sign-off needed, added a stage. Listed as `insertion_delay` in
-  `signoff/pending`.
-- Shift skew at SS: 91.3 ps against 80 ps, between the lockup latch
-  `scan_lockup_5_3` (the latest `orx_clk` sink) and
-  `u_dsp_regs/register_rdata[15]` (run 03: 99.3 ps). Padding the scan
-  branches on the domains' mean latency (run 03) and on the midpoints of
-  their ranges (run 05) have not closed it. Listed as `clock_skew` in
-  `signoff/pending`.
-- So `make own-checks` fails on these two items. They are our own limits'
-  checks, which sign-off does not make, so its release verdict passes with
-  them open. A trial at global route (run 07, `flow/trials/`, not part of
-  `make`) moves late clock-gate branches and lockup latches up the tree and
-  pads an early branch. Routed, it gives 344.3 ps of `dsp_clk` insertion
-  (passes) and 84.0 ps of shift skew at SS (still a miss), with no sign-off
-  run on it.
-- Most of the 4,152 hold buffers sit on scan paths between flops under
-  different clock-gate subtrees (2,829 of 3,599 in run 04's count).
-  Stitching the chains by subtree is not done.
+- Clock slew on main (run 08): 75.2 ps at TT at `scan_lockup_6_5` and 69.8
+  ps at `scan_lockup_7_6`, limit 60 ps, so sign-off fails `clocks` on
+  that layout (listed in `signoff/pending`; every other check passes).
+  The clock branch step moves three lockup latches onto one upper
+  `orx_clk` tree net, 29 to 47 um from its driver. Global-route parasitics
+  read 91.4 ps there, so the step can check the slew before moving a
+  latch, and give it a buffer of its own or leave it on its leaf. Until
+  then, release 1.0 (`a620bab`) is the signed-off layout, and main has no
+  layout that both signs off and passes our own checks.
+- The routed ECO routes every signal net again when it adds shift pads
+  (40 minutes). Routing only the touched nets left 504 spacing violations
+  and a DRT-1231 stop in untouched areas (run 08); why is not known.
+  Routing only the touched nets, for hold cells alone, has still not run
+  to the end.
+- Most of the 4,352 hold buffers of run 08 sit on scan inputs in shift
+  (3,560). Stitching the chains by clock-gate subtree is not done.
+- Repeated code: `clocks_repair.tcl` repeats `grt.tcl`'s repair block, and
+  `shift_pads.tcl` measures the shift ranges as the tree stage's shift
+  balance does, on other parasitics. Neither is shared yet, since sharing
+  would change the inputs of stages that the closing layout was made by.
 - The block is about 1.5 times the planned cell count at `TAPS` = 2
   (77,702 cells against about 50,000).
 - The SRAM and register-file models are abstract and typical-only, so the
