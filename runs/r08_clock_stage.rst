@@ -114,7 +114,9 @@ build above, in which make found every stage current::
             fail slew/func/TT: 75.249 ps (at most 60), scan_lockup_6_5/CLK; 2 of 6246 pins over
     SIGNOFF FAIL orx_cal (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, levels, faults, record
 
-Every other check passed, ``rebuilt`` 11 of 11 among them. The
+Every other check passed, ``rebuilt`` 11 of 11 among them. With the miss
+listed in ``signoff/pending``, ``signoff run --only clocks`` on the same
+build reads ``OPEN  clocks  24 of 27 items passed``. The
 ``runs/signoff.csv`` that the run wrote was not committed, so the record
 stays that of run 05, the signed-off layout.
 
