@@ -83,9 +83,9 @@ bench through `signoff run --only lock,design,bench`. CI (`.ci/run`) runs
 it in one lane, mutants and coverage in a second, and in a third the flow
 through global placement with its gate on constraints, supplies and macros,
 early sign-off on the placed database and the floorplan check. CI passed in
-544 s on a fresh clone of `9d3d920` with an empty HOME, pinned to 11 cores
-beside a flow run (1,100 s on `772c375` with all 15 cores on the machine
-of the previous session), within its 20-minute aim. CI does not route.
+432 s on a fresh clone of `a01d4f2` with an empty HOME on 15 cores (544 s
+on `9d3d920` pinned to 11 cores beside a flow run), within its 20-minute
+aim. CI does not route.
 
 The full pass is
 
@@ -147,8 +147,8 @@ across a hierarchy does not apply to it.
   netlist, and the views' port slacks. `make own-checks` passes whole on
   run 08: `dsp_clk` insertion 343.6 ps and shift skew 57.0 ps at SS, the
   two misses of release 1.0.
-- CI within 20 minutes: 544 s on a fresh clone of `9d3d920` with an empty
-  HOME, pinned to 11 of the 15 cores while the flow ran on the other four.
+- CI within 20 minutes: 432 s on a fresh clone of `a01d4f2` with an empty
+  HOME, 6 of 6 lanes.
 
 ## What is open
 
