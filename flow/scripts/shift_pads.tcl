@@ -40,23 +40,9 @@ proc shift_ranges {} {
   return $ranges
 }
 
-# Latest scan_clk rise at a pin, ps at SS
-proc scan_arrival {name} {
-  set found ""
-  dict for {key time} [::clock_arrival::edges [lindex [[get_pins $name] vertices] 0] rise max] {
-    lassign $key clock corner edge
-    if {$clock eq "scan_clk" && $corner eq "ss" && $edge eq "rise"} {
-      set found [expr {$time * 1e12}]
-    }
-  }
-  if {$found eq ""} {
-    error "shift balance: no scan_clk arrival at $name"
-  }
-  return $found
-}
-
 # One pad's delay, ps at SS: the median of the tree stage's pads that a pad
-# drives, since a new pad goes into such a chain
+# drives, since a new pad goes into such a chain (pin_arrival and sta_name
+# in clock_trim.tcl)
 proc pad_delay {} {
   set block [ord::get_db_block]
   set delays {}
@@ -68,8 +54,13 @@ proc pad_delay {} {
     if {![string match *scan_pad_* [$driver getName]]} {
       continue
     }
-    set name [string map {\\ {}} [$inst getName]]
-    lappend delays [expr {[scan_arrival $name/Y] - [scan_arrival $name/A]}]
+    set name [sta_name $inst]
+    set output [pin_arrival $name/Y scan_clk]
+    set input [pin_arrival $name/A scan_clk]
+    if {$output eq "" || $input eq ""} {
+      error "shift balance: no scan_clk arrival at $name"
+    }
+    lappend delays [expr {$output - $input}]
   }
   if {![llength $delays]} {
     error "shift balance: no chained scan pad to measure"
