@@ -258,6 +258,15 @@ or a known difference``) and the damaged views.
 So the two own-check misses of the release are closed on this layout, and
 sign-off's clock slew is broken by the step that closed them.
 
+After the run
+-------------
+
+``bf3d722`` reads a pad's delay in ``shift_pads.tcl`` with the arrival proc of
+``clock_trim.tcl`` in place of one of its own. A scratch session on this
+build's ``4_1_cts`` printed the same ranges, pad delay (26.9 ps) and
+effect of three trial pads before and after. The ECO of this build was not
+made again with it, so make now finds ``5_3_eco`` older than its script.
+
 Stage times
 -----------
 
