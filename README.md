@@ -83,7 +83,7 @@ bench through `signoff run --only lock,design,bench`. CI (`.ci/run`) runs
 it in one lane, mutants and coverage in a second, and in a third the flow
 through global placement with its gate on constraints, supplies and macros,
 early sign-off on the placed database and the floorplan check. CI passed in
-432 s on a fresh clone of `a01d4f2` with an empty HOME on 15 cores (544 s
+443 s on a fresh clone of `d7dac99` with an empty HOME on 15 cores (432 s on `a01d4f2`, 544 s
 on `9d3d920` pinned to 11 cores beside a flow run), within its 20-minute
 aim. CI does not route.
 
@@ -147,7 +147,7 @@ across a hierarchy does not apply to it.
   netlist, and the views' port slacks. `make own-checks` passes whole on
   run 08: `dsp_clk` insertion 343.6 ps and shift skew 57.0 ps at SS, the
   two misses of release 1.0.
-- CI within 20 minutes: 432 s on a fresh clone of `a01d4f2` with an empty
+- CI within 20 minutes: 443 s on a fresh clone of `d7dac99` with an empty
   HOME, 6 of 6 lanes.
 
 ## What is open
