@@ -285,10 +285,12 @@ the routed layout disagree (run 07 tried both by hand, run 08 in make):
    tree builder takes each clock gate as one sink and pads its branch by
    its own estimate: a gate whose branch lies after the domain's ungated
    flops moves up past the delay buffer that drives it, a branch more than
-   18 ps before them gets a BUFx4 ahead of its gate, and a lockup latch
-   later than its domain's ungated flops moves up past its leaf buffer
-   (``flow/scripts/clock_trim.tcl``). The latches open on the falling edge,
-   10 to 20 ps after the rising edge reaches the flops of their leaf. The
+   18 ps before them gets a BUFx4 ahead of its gate
+   (``flow/scripts/clock_trim.tcl``). Lockup latches stay on their leaf
+   nets. Runs 07 and 08 moved a late latch up past its leaf buffer; that
+   put a register on a tree net that drove only buffers, the global router
+   then routed the net as a leaf, on M2 and M3 instead of the clock layers,
+   and two latches broke the 60 ps clock slew limit at TT (run 08). The
    edits are made inside an incremental global route, and the repair runs
    in a session of its own (``clocks_repair.tcl``), since ``repair_timing``
    stops with EST-0104 after an incremental route in the same session.
@@ -390,7 +392,7 @@ Flow and checks
        repair with routed parasitics, and flavour recovery on paths with
        slack
    * - ``flow-clocks``
-     - clock-gate branches and lockup latches moved on the global route
+     - clock-gate branches moved on the global route
        (``5_1_clocks_edit``), then repair with global-route parasitics
        (``5_1_clocks``)
    * - ``flow-route``, ``flow-eco``, ``flow-final``

@@ -94,7 +94,7 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_SDC) $(FLOW_CONS
 # Clock branches on the global route: the tree builder pads each clock
 # gate's branch by its placement estimate, and global-route parasitics show
 # the routed order (run 07). A late gate moves up past its delay buffer, an
-# early one gets a pad, a late lockup latch moves up past its leaf buffer.
+# early one gets a pad.
 # Repair runs in a session of its own, since repair_timing stops with
 # EST-0104 after an incremental route in the same session.
 FLOW_CLOCK_SCRIPTS := $(FLOW_DIR)/scripts/clock_trim.tcl $(FLOW_DIR)/scripts/macro_clocks.tcl $(FLOW_DIR)/scripts/common.tcl

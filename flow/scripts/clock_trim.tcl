@@ -8,8 +8,7 @@
 # and scan_clk sinks (91.3 ps of shift skew). The tree stage's estimate sees
 # none of it, while the global route's parasitics show the same order. So,
 # on the global route, a late gate moves up past the delay buffer ahead of
-# it, an early branch gets a buffer ahead of its gate, and a late lockup
-# latch moves up past its leaf buffer. The edits
+# it, and an early branch gets a buffer ahead of its gate. The edits
 # are decided from one measurement and made inside an incremental route,
 # since the timer's parasitics go out of step if they are estimated there.
 
@@ -220,25 +219,13 @@ proc insert_clock_pad {clock_pin name} {
   return $pad
 }
 
-# A lockup latch opens on the falling edge, which reaches it 10 to 20 ps
-# after the rising edge reaches the flops of its own leaf net, so a latch
-# later than its domain's ungated flops moves up past its leaf buffer.
-proc hang_lockups {ungated latencies} {
-  set block [ord::get_db_block]
-  dict for {clock pins} $latencies {
-    dict for {pin time} $pins {
-      if {![string match scan_lockup_* $pin] || $time <= [lindex [dict get $ungated $clock] 1]} {
-        continue
-      }
-      set inst [$block findInst [string range $pin 0 end-4]]
-      set iterm [$inst findITerm CLK]
-      set driver [output_driver [$iterm getNet]]
-      if {![string match BUF* [[$driver getMaster] getName]]} {
-        continue
-      }
-      puts "Lockup clock: [$inst getName] ([format %.1f $time] ps) moves ahead of [$driver getName]"
-      $iterm disconnect
-      $iterm connect [[$driver findITerm A] getNet]
-    }
-  }
-}
+# Lockup latches stay on their leaf nets. Runs 07 and 08 moved a latch
+# that came after its domain's ungated flops (2 to 9 ps here, as it opens on
+# the falling edge) up past its leaf buffer. That put a register on a tree
+# net that drove only buffers, and the global router gives the clock layers
+# (M4 to M7) only to clock nets without a register: the incremental route
+# took clknet_1_0__leaf_orx_core_clk_regs from M4 and M5 down to M2 and M3,
+# every leaf buffer on it slowed, and two of the latches read 75.2 and 69.8
+# ps of routed slew at TT against the specification's 60 ps (run 08). The
+# routed shift pads (shift_pads.tcl) balance the domains' scan branches
+# with the latches where they are.

@@ -1,4 +1,4 @@
-# Clock branches and lockup latches on the global route
+# Clock branches on the global route
 source flow/scripts/common.tcl
 read_views
 read_stage 5_1_grt
@@ -11,7 +11,6 @@ source flow/scripts/clock_trim.tcl
 lassign [report_clock_branches] branches ungated latencies
 global_route -start_incremental
 trim_clock_branches $branches $ungated
-hang_lockups $ungated $latencies
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_clocks.rpt
 check_placement -verbose
