@@ -301,11 +301,11 @@ the routed layout disagree (run 07 tried both by hand, run 08 in make):
    reachable; it adds none unless that gains 4 ps
    (``flow/scripts/shift_pads.tcl``). Those branches run only in shift, so
    functional timing and insertion delay stay as they are. It then repairs
-   hold to 5 ps with delay cells and routes only the touched nets again;
-   with pads, it repairs hold to 10 ps and routes every signal net again
-   along its guides, since routing only the pads' nets left 504 spacing
+   hold to 10 ps with delay cells and routes every signal net again along
+   its guides, since routing only the pads' nets left 504 spacing
    violations and a DRT-1231 stop in untouched areas (run 08). With no pad
-   and no hold miss, the database passes unchanged.
+   and no hold miss, the database passes unchanged. The cause of those
+   violations is not known, so the full route is a workaround.
 
 Constraints
 -----------
