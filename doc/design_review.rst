@@ -102,9 +102,10 @@ covering item marked open has not passed yet.
        domains' mean latency left 99 ps at SS, 70 ps at TT and 57 ps at FF
        (run 03), on the midpoints of their ranges 91.3, 62.9 and 48.5 ps
        (run 05). Run 08 adds a pad on the dsp scan branch decided from the
-       routed extraction, after the clock branch step at global route. Run
-       08 is not signed off (clock slew at two lockup latches), so release
-       1.0 still carries the run 05 figures
+       routed extraction, after the clock branch step at global route, but
+       missed the clock slew at two lockup latches that the step had moved.
+       On run 09, signed off from a clean checkout, with the latches on
+       their leaf nets: 69.3, 45.2 and 46.0 ps
    * - 10
      - At ``TAPS`` = 4 an AHB access to the active accumulation pair would
        wait a whole capture, and a swap during accumulation splits a sum.

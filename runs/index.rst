@@ -100,3 +100,13 @@ reaches them.
      - 0
      - 10,430 um\ :sup:`2`
      - Clock branch step in make and routed shift pads: own checks pass (insertion 343.6 ps, shift skew 57.0 ps), clock slew 75.2 ps at two lockup latches
+   * - 09
+     - fresh clone of 32242cd, views 0da661e, sign-off at aff93ee
+     - GDS, views, full sign-off and own checks from a clean checkout, ``SIGNOFF PASS``
+     - +10.7 ps
+     - 0
+     - +15.0 ps
+     - 0
+     - 0
+     - 10,418 um\ :sup:`2`
+     - Lockup latches left on their leaf nets: clock slew 56.85 ps, sign-off's worst setup +15.1 ps and hold +7.5 ps; own checks pass but for one views port slack (scan_out[2] hold, +32.19 ps against a 30 ps band)

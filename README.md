@@ -10,54 +10,51 @@ memory polynomial that firmware solves. It is built in ASAP7 at 1.0 GHz
 controllers and three modes (`func`, `shift`, `capture`), 16 capture SRAMs
 and 4 accumulation register files.
 
-![Routed block by unit, run 08](runs/img/r08_final.png)
+![Routed block by unit, run 09](runs/img/r09_final.png)
 
-**Release 1.0** is commit `a620bab`, tagged `v1.0`. **Sign-off of release
-1.0: SIGNOFF PASS.** `make signoff RECORD=1` on a fresh clone of `a620bab`,
-with an empty build folder and every stage made by make, gave 29 passing
-checks, and `frozen`, `antenna`, `levels`, `faults` and `record` had
-nothing to judge (run 06, 203 minutes). Its layout equals that of run 05,
-whose figures `runs/signoff.csv` holds. `signoff run signoff/orx_cal.toml
---release` on the same clone gave SIGNOFF PASS with the release bars (30
-checks pass). Two of our own checks miss on that layout (`dsp_clk`
-insertion delay and shift skew).
+**Main is signed off (run 09): SIGNOFF PASS at `aff93ee`.** On a fresh
+clone of `32242cd` with an empty build folder, make built every stage
+(synthesis through detailed routing, the routed ECO, the GDS and the
+views); with those views committed (`0da661e`) and the stale clock slew
+row taken out of `signoff/pending` (`aff93ee`, no flow input changed),
+`make signoff RECORD=1` gave 29 passing checks, and `frozen`, `antenna`,
+`levels`, `faults` and `record` had nothing to judge. `runs/signoff.csv`
+holds run 09's figures. `make own-checks` passes on that layout but for one
+check: the views' port slacks, where a top reads 32.19 ps more hold slack
+at `scan_out[2]` in shift at SS than the block has, against a known band
+of 0 to 30 ps (listed under What is open). The release bars
+(`signoff run --release`) have not been run on run 09.
 
-**Main after the release (run 08, flow of `48befb8` with the ECO of
-`91da43b`): own checks pass, sign-off does not.** The flow now moves
-clock-gate branches and lockup latches on the global route and pads the
-scan branches from the routed extraction. `make own-checks` passes whole
-on run 08 (`dsp_clk` insertion 343.6 ps, shift skew 57.0 ps at SS), but
-`make signoff RECORD=1` at `e741569` gave SIGNOFF FAIL on `clocks`: 75.2 ps
-of clock slew at TT (limit 60) at two lockup latches that the clock step
-moved onto an upper tree net. Every other check passed. The miss is
-listed in `signoff/pending`, so sign-off now reads SIGNOFF OPEN on this
-layout, and is not signed off. Release 1.0 stays the signed-off layout.
+**Release 1.0** is commit `a620bab`, tagged `v1.0`, signed off on run 05's
+layout (run 06, SIGNOFF PASS from a clean checkout, and the release bars
+passed). Two of our own checks miss on that layout (`dsp_clk` insertion
+351.0 ps and shift skew 91.3 ps at SS); both pass on run 09.
 
 ## Targets and results
 
-| Target | Limit | Release 1.0 (run 05: layout of `49f2617` with the ECO stage of `95d2aba`, sign-off at `9ab84f8`; run 06 of `a620bab` gave the same) | Main (run 08: flow of `48befb8`, ECO of `91da43b`, sign-off at `e741569`) | Source |
+| Target | Limit | Release 1.0 (run 05: layout of `49f2617` with the ECO stage of `95d2aba`, sign-off at `9ab84f8`; run 06 of `a620bab` gave the same) | Main (run 09: fresh clone of `32242cd`, views `0da661e`, sign-off at `aff93ee`) | Source |
 |---|---|---|---|---|
 | Equalizer capacity | at least 491.52 MSps | 500 MSps (`bench_eq_msps`) | 500 MSps | bench run `capacity` |
 | Equalizer latency, FIFO read register to output register | at most 15 cycles | 13 cycles | 13 cycles (RTL unchanged, not rerun) | equalizer unit bench |
-| Placed cells | about 50,000 (estimate) | 77,702 synthesized at `TAPS` = 2; 81,476 after routing, without fill | 77,702 synthesized; 81,726 after routing, without fill | sign-off `size`, `flow-cell-checks` |
+| Placed cells | about 50,000 (estimate) | 77,702 synthesized at `TAPS` = 2; 81,476 after routing, without fill | 77,702 synthesized; 81,558 after routing, without fill | sign-off `size`, `flow-cell-checks` |
 | Die | at most 38,400 um2 | 38,390 um2 (223.56 x 171.72 um, notch 77.76 x 69.12 um) | 38,390 um2 | sign-off `goals` |
-| Setup, all modes and corners | 0 ps | +25.5 ps (func and capture, SS); TNS 0 | +25.9 ps (func and capture, SS); TNS 0 | sign-off `slack` |
-| Hold, all modes and corners | 0 ps | +3.8 ps (shift, FF); +8.7 ps capture, +8.9 ps func | +10.7 ps (every mode, FF) | sign-off `slack` |
+| Setup, all modes and corners | 0 ps | +25.5 ps (func and capture, SS); TNS 0 | +15.1 ps (func and capture, SS); TNS 0 | sign-off `slack` |
+| Hold, all modes and corners | 0 ps | +3.8 ps (shift, FF); +8.7 ps capture, +8.9 ps func | +7.5 ps (shift and capture, FF); +7.7 ps func | sign-off `slack` |
 | Setup uncertainty 30 / 60 / 120 / 300 ps, hold 8 ps | as given | in every mode's constraints | as release | sign-off `sdc` |
-| Insertion delay, fast clocks | at most 350 ps | `dsp_clk` 351.0 ps at SS (miss), 260.4 TT, 211.2 FF; `orx_clk` 288.5 / 209.4 / 169.3 ps | `dsp_clk` 343.6 ps at SS, 260.7 TT, 216.7 FF; `orx_clk` 287.8 / 219.3 / 181.2 ps | `make flow-clock-checks` |
-| Skew, every domain and mode | at most 80 ps | func and capture 60.6 ps at most; shift 91.3 ps at SS (miss), 62.9 TT, 48.5 FF | func and capture 57.0 ps at most; shift 57.0 ps at SS, 47.0 TT, 50.8 FF | `make flow-clock-checks` |
-| Clock slew | at most 60 ps (TT) | 57.7 ps | 75.2 ps at `scan_lockup_6_5` (miss, in `signoff/pending`) | sign-off `clocks` |
-| SLVT share of cells | at most 32% | 27.34% by count (25.93% by area) | 27.26% by count (25.89% by area) | `make flow-cell-checks` |
-| Static IR drop per rail | at most 3% | 2.57% VDD (18.0 mV), 2.37% VSS (16.6 mV), at 134.98 mW | 2.57% VDD (18.0 mV), 2.37% VSS (16.6 mV), at 134.99 mW | sign-off `ir` |
-| Routing | no violation | 0 global-route overflow; 0 detailed-route violations; 431,711 um of wire, 826,542 vias | 0 overflow; 0 detailed-route violations; 431,825 um of wire, 827,067 vias | sign-off `routing` |
+| Insertion delay, fast clocks | at most 350 ps | `dsp_clk` 351.0 ps at SS (miss), 260.4 TT, 211.2 FF; `orx_clk` 288.5 / 209.4 / 169.3 ps | `dsp_clk` 344.2 ps at SS, 260.3 TT, 216.3 FF; `orx_clk` 289.4 / 211.2 / 170.2 ps | `make flow-clock-checks` |
+| Skew, every domain and mode | at most 80 ps | func and capture 60.6 ps at most; shift 91.3 ps at SS (miss), 62.9 TT, 48.5 FF | func and capture 57.7 ps at most; shift 69.3 ps at SS, 45.2 TT, 46.0 FF | `make flow-clock-checks` |
+| Clock slew | at most 60 ps (TT) | 57.7 ps | 56.85 ps at `u_tone_gen/rounded_q[13]` | sign-off `clocks` |
+| SLVT share of cells | at most 32% | 27.34% by count (25.93% by area) | 27.32% by count (25.92% by area) | `make flow-cell-checks` |
+| Static IR drop per rail | at most 3% | 2.57% VDD (18.0 mV), 2.37% VSS (16.6 mV), at 134.98 mW | 2.57% VDD (18.0 mV), 2.37% VSS (16.6 mV), at 134.98 mW | sign-off `ir` |
+| Routing | no violation | 0 global-route overflow; 0 detailed-route violations; 431,711 um of wire, 826,542 vias | 0 overflow; 0 detailed-route violations; 431,702 um of wire, 826,460 vias | sign-off `routing` |
 | DRC and LVS of the GDS | clean | clean | clean | sign-off `drc`, `lvs` |
 | Gate-level bench | every run, from random starts and all ones | passes on the final netlist | passes on the final netlist | sign-off `gatesim` |
 | Equivalence | proven | final netlist against the synthesized one: 101 outputs and 6,248 registers proved; against the RTL: 101 outputs and 6,280 of 6,288 registers proved, and 8 compare points rest on 64 random runs of 20,000 cycles without a difference | passes (sign-off `equiv` and `rtl`) | sign-off `equiv`, `rtl` |
 | Clock controller simulation | exact pulse count, no runt | passes on the RTL and on the controllers cut from the final netlist, faults caught | passes on the final netlist, faults caught | `make occ-sim`, `make netsim` |
-| Scan | 8 chains, balanced | 8 chains of 777 to 778 flops, 7 lockup latches; a random pattern through all chains of the final netlist, 6,361 bits, none failed | 8 chains, 7 lockup latches; 6,361 bits through all chains, none failed | `make netsim` |
+| Scan | 8 chains, balanced | 8 chains of 777 to 778 flops, 7 lockup latches; a random pattern through all chains of the final netlist, 6,361 bits, none failed | 8 chains of 6,223 scan flops, 7 lockup latches; 6,361 bits through all chains, none failed | `make netsim` |
 | Bench, mutants, coverage | 85% / 70% of mutants, 90% of lines and branches | bench passes; mutants 100% and 100% of control; lines and branches 100% | the same figures | sign-off `bench`, `mutants`, `coverage` |
-| Hand-off views | equal to the ones rebuilt from the layout | LEF and nine Liberty files from run 05; port slacks within the known differences at SS and FF | views of run 08 committed in `e741569`; `rebuilt` 11 of 11; port slacks within the known differences | sign-off `rebuilt`, `make views-check` |
-| Utilization of the L-shaped core | 53% at the start | 52.7% at the start, 54.68% routed | 54.73% routed | floorplan log, `flow-cell-checks` |
+| Hand-off views | equal to the ones rebuilt from the layout | LEF and nine Liberty files from run 05; port slacks within the known differences at SS and FF | views of run 09 committed in `0da661e`; `rebuilt` 11 of 11; port slacks within the known differences but one: `scan_out[2]` hold in shift at SS, +32.19 ps against the 0 to 30 ps band (miss) | sign-off `rebuilt`, `make views-check` |
+| Utilization of the L-shaped core | 53% at the start | 52.7% at the start, 54.68% routed | 54.70% routed | floorplan log, `flow-cell-checks` |
 
 `TAPS` is 2. The first synthesis at 3 gave 87,216 cells, and 2 comes nearest
 to the planned 50,000. The design is still above that estimate at 2 and is
@@ -93,9 +90,8 @@ The full pass is
 
 It runs synthesis, the floorplan, scan, placement, clock trees, global
 routing with the clock branch step, detailed routing, the ECO stage with
-the shift pads and the GDS from a clean checkout (about 2.5 hours in run
-08: 43 minutes of detailed routing and 39 of ECO routing on twelve
-threads), writes
+the shift pads and the GDS from a clean checkout (2.4 hours in run 09: 45
+minutes of detailed routing and 51 of ECO on twelve threads), writes
 the hand-off views, then runs `signoff run signoff/orx_cal.toml` in full,
 in all three modes at SS, TT and FF, and writes `runs/signoff.csv`. Our own
 checks of the final layout, netlist and views run with `make own-checks`.
@@ -132,47 +128,58 @@ across a hierarchy does not apply to it.
 ## What is closed
 
 - Frozen RTL (`rtl/FROZEN`, checked by `make test`), release 2 of the RTL.
-- The layout by `make signoff` from a clean checkout: scan, clock trees,
-  global and detailed routing, the routed ECO stage, fill, the final
-  database, netlist and SPEF, and the GDS.
-- Every sign-off check on release 1.0 (run 05 at `9ab84f8`, run 06 at
-  `a620bab`: `SIGNOFF PASS`). `antenna` has nothing to judge, since the
-  kit has no antenna rules, nor do `frozen`, `levels`, `faults`, and
-  `record` on its first recording.
-- The hand-off views, rebuilt from each signed or recorded layout and
-  compared by `rebuilt` (run 08's in `views/`, 11 of 11 equal).
-- Our own checks, each with a damaged input that it fails: insertion delay
-  and skew, SLVT share and utilization, the scan trace and shift, the
-  four-state reset and the clock controller simulations of the final
-  netlist, and the views' port slacks. `make own-checks` passes whole on
-  run 08: `dsp_clk` insertion 343.6 ps and shift skew 57.0 ps at SS, the
-  two misses of release 1.0.
-- CI within 20 minutes: 443 s on a fresh clone of `d7dac99` with an empty
-  HOME, 6 of 6 lanes.
+- The layout by make from a clean checkout: scan, clock trees, global
+  routing with the clock branch step, detailed routing, the routed ECO
+  stage with its shift pad, fill, the final database, netlist and SPEF,
+  and the GDS (run 09).
+- Every sign-off check on main (run 09 at `aff93ee`: `SIGNOFF PASS`, with
+  `lock` comparing the locked limits) and on release 1.0 (runs 05 and 06).
+  `antenna` has nothing to judge, since the kit has no antenna rules, nor
+  do `frozen`, `levels`, `faults`, and `record` on its first recording.
+- The clock slew of run 08 (75.2 ps at two lockup latches): the clock step
+  no longer moves lockup latches onto tree nets, which made the global
+  router route those nets on the signal layers; 56.85 ps on run 09.
+- The hand-off views, rebuilt from each signed layout and compared by
+  `rebuilt` (run 09's in `views/`, 11 of 11 equal).
+- Our own checks but one, each with a damaged input that it fails:
+  insertion delay and skew (`dsp_clk` 344.2 ps and shift skew 69.3 ps at
+  SS on run 09, the two misses of release 1.0), SLVT share and utilization,
+  the scan trace and shift, the four-state reset and the clock controller
+  simulations of the final netlist.
+- CI within 20 minutes: 496 s on a fresh clone of `50706bf` with an empty
+  HOME, on ten cores beside a flow run, 6 of 6 lanes.
 
 ## What is open
 
-- Clock slew on main (run 08): 75.2 ps at TT at `scan_lockup_6_5` and 69.8
-  ps at `scan_lockup_7_6`, limit 60 ps, so sign-off fails `clocks` on
-  that layout (listed in `signoff/pending`; every other check passes).
-  The clock branch step moves three lockup latches onto one upper
-  `orx_clk` tree net, 29 to 47 um from its driver. Global-route parasitics
-  read 91.4 ps there, so the step can check the slew before moving a
-  latch, and give it a buffer of its own or leave it on its leaf. Until
-  then, release 1.0 (`a620bab`) is the signed-off layout, and main has no
-  layout that both signs off and passes our own checks.
-- The routed ECO routes every signal net again when it adds shift pads
-  (40 minutes). Routing only the touched nets left 504 spacing violations
-  and a DRT-1231 stop in untouched areas (run 08); why is not known.
-  Routing only the touched nets, for hold cells alone, has still not run
-  to the end.
-- Most of the 4,352 hold buffers of run 08 sit on scan inputs in shift
-  (3,560). Stitching the chains by clock-gate subtree is not done.
+- The views' port slacks (`make views-check`, part of `make own-checks`)
+  fail on run 09: a top reads 32.19 ps more hold slack at `scan_out[2]` in
+  shift at SS than the block has, against the 0 to 30 ps band of the known
+  difference `late_clock_to_output` (the other seven scan outputs +22.4 to
+  +29.1 ps). A top that trusts the views there overstates hold by up to
+  that much. The band came from run 03's figures, and its written cause
+  (one clock-to-output table from the latest arrival) does not match a
+  scratch reading, in which the views hold an early arrival of their own,
+  about 6% later than the block's; the derates that `write_timing_model`
+  leaves out are the likelier cause. The check and its band are unchanged.
+- The clock step's two gate moves put clock gates on `delaynet_2_dsp_clk`,
+  which the global router then routes as a leaf net on the signal layers:
+  `u_equalizer/u_e0_gate/u_icg/CLK` reads 89.1 ps of routed slew at TT.
+  Sign-off's clock slew counts registers' clock pins only, so it passes;
+  the gate's timing is in sign-off's slack.
+- The routed ECO routes every signal net again whenever it adds a cell (51
+  minutes in run 09). Routing only the touched nets left 504 spacing
+  violations and a DRT-1231 stop in untouched areas (run 08); why is not
+  known, so the full route is a workaround. The ECO measures no timing
+  after its route; sign-off is the only check of the rerouted slack.
+- Most of the 4,219 hold buffers of run 09 sit on scan inputs in shift
+  (3,441). Stitching the chains by clock-gate subtree is not done.
 - Repeated code: `clocks_repair.tcl` repeats `grt.tcl`'s repair block, and
   `shift_pads.tcl` measures the shift ranges as the tree stage's shift
   balance does, on other parasitics. Neither is shared yet, since sharing
-  would change the inputs of stages that the closing layout was made by.
+  would change the inputs of stages that the signed layout was made by.
 - The block is about 1.5 times the planned cell count at `TAPS` = 2
   (77,702 cells against about 50,000).
 - The SRAM and register-file models are abstract and typical-only, so the
   power, drop and macro timing figures that rest on them are estimates.
+- The release bars (`signoff run --release`) have not been run on run 09,
+  and no release has been tagged from it.
