@@ -211,14 +211,31 @@ A top that reads the views sees 32.19 ps more hold slack at
 ``scan_out[2]`` in shift at SS than the block has; the known difference
 ``late_clock_to_output`` allows 0 to 30 ps (run 03 gave +7 to +26). It is a
 miss of our own check, listed in the README, and the check and its band
-are unchanged. A scratch session on the block read the late and early
-arrival at ``scan_out[2]`` (615.8 and 525.5 ps); from the top's slacks
-(setup +2.81 ps, hold +32.19 ps against the block's) the views' arrivals
-come to 612.9 and 557.7 ps, so the model holds an early arrival of its
-own, about 6% later than the block's (the block's early derate is 5%). The band's written reason, a single clock-to-output
-table from the latest arrival, does not match that reading; the cause is
-more likely the derates that ``write_timing_model`` leaves out, as for the
-inputs. Not settled.
+are unchanged. Scratch sessions on the block (``constraints/shift.sdc``) and on a top
+that reads the views (as ``views_ports.tcl`` builds it) took the path
+apart::
+
+    block  hold: arrival 525.49 ps (clock 390.63 at sum_i[9]), required 408.41 (reference u_dsp_regs/drop_count[29], early 400.41)
+    top    hold: arrival 534.75 ps (model arc, rise),            required 385.48 (views' reference, early 377.48)
+    block  setup: arrival 615.75 ps, reference late 459.36 ps
+    top    setup: arrival 592.68 ps (model arc, fall), views' reference late 439.10 ps
+
+The block's own constraints drive its clock ports
+(``constraints/electrical.sdc``), and the views are written without port
+drivers, as they must be, so every clock arrival in the views is about 22
+ps earlier (the reference register ``u_orx_regs/phase0[5]`` reads 461.9
+and 397.9 ps in the block, 439.1 and 377.5 in the views' SDC). For setup
+that offset cancels (+2.81 ps). The figures fit a model whose max arcs
+carry the late derate (592.68 = 1.05 x 564.5, and the block's 615.75 =
+1.05 x (564.5 + 22)) and whose min arcs carry no early derate; this was
+inferred from these figures, not read in the tool's source. Then a top
+reads about 5% of the early arrival at the port as extra hold slack (27 ps of the 32.19 here; the
+rest, a few ps, is not accounted for). The band's written reason, one
+clock-to-output table made from the latest arrival, is therefore wrong:
+the mechanism is the same as for the inputs' hold (``ocv_inputs_hold``,
+0 to 35 ps). The band and its reason are left as they are in this run;
+a check that predicts each port's difference from the block's own early
+arrival would be tighter than either band.
 
 .. list-table:: Own clock checks, ps (late, without derates, SPEF)
    :header-rows: 1

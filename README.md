@@ -80,9 +80,9 @@ bench through `signoff run --only lock,design,bench`. CI (`.ci/run`) runs
 it in one lane, mutants and coverage in a second, and in a third the flow
 through global placement with its gate on constraints, supplies and macros,
 early sign-off on the placed database and the floorplan check. CI passed in
-443 s on a fresh clone of `d7dac99` with an empty HOME on 15 cores (432 s on `a01d4f2`, 544 s
-on `9d3d920` pinned to 11 cores beside a flow run), within its 20-minute
-aim. CI does not route.
+504 s on a fresh clone of `9ddf42d` with an empty HOME on 15 cores (443 s
+on `d7dac99`; 496 s on `50706bf` on ten cores beside a flow run), within
+its 20-minute aim. CI does not route.
 
 The full pass is
 
@@ -146,8 +146,9 @@ across a hierarchy does not apply to it.
   SS on run 09, the two misses of release 1.0), SLVT share and utilization,
   the scan trace and shift, the four-state reset and the clock controller
   simulations of the final netlist.
-- CI within 20 minutes: 496 s on a fresh clone of `50706bf` with an empty
-  HOME, on ten cores beside a flow run, 6 of 6 lanes.
+- CI within 20 minutes: 504 s on a fresh clone of `9ddf42d` with an empty
+  HOME on 15 cores, own checks running beside it (496 s on `50706bf`, on
+  ten cores beside a flow run), 6 of 6 lanes.
 
 ## What is open
 
@@ -156,11 +157,14 @@ across a hierarchy does not apply to it.
   shift at SS than the block has, against the 0 to 30 ps band of the known
   difference `late_clock_to_output` (the other seven scan outputs +22.4 to
   +29.1 ps). A top that trusts the views there overstates hold by up to
-  that much. The band came from run 03's figures, and its written cause
-  (one clock-to-output table from the latest arrival) does not match a
-  scratch reading, in which the views hold an early arrival of their own,
-  about 6% later than the block's; the derates that `write_timing_model`
-  leaves out are the likelier cause. The check and its band are unchanged.
+  that much. In scratch sessions the figures fit a model whose max arcs
+  carry the block's late derate and whose min arcs carry no early derate,
+  so that a top reads
+  about 5% of a port's early arrival as extra hold slack (27 of the 32.19
+  ps; a few ps are not accounted for). The band's written cause (one
+  clock-to-output table from the latest arrival) is wrong; the same
+  mechanism has a 0 to 35 ps band at the inputs. The check and its band
+  are unchanged in this run (run 09 record).
 - The clock step's two gate moves put clock gates on `delaynet_2_dsp_clk`,
   which the global router then routes as a leaf net on the signal layers:
   `u_equalizer/u_e0_gate/u_icg/CLK` reads 89.1 ps of routed slew at TT.
