@@ -112,6 +112,13 @@ Second run, at ``aff93ee``, 17 minutes::
 
 ``runs/signoff.csv`` is the file that this run recorded.
 
+``signoff run signoff/orx_cal.toml --release -j 8`` on the same clone and
+build, pulled to ``9ddf42d`` (the record only), with its own output folder,
+passed the release bars in 19 minutes::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS orx_cal: 30 passed; not applicable: frozen, antenna, levels, faults
+
 .. list-table:: Worst slack under sign-off's constraints and extraction, ps
    :header-rows: 1
 

@@ -22,8 +22,11 @@ row taken out of `signoff/pending` (`aff93ee`, no flow input changed),
 holds run 09's figures. `make own-checks` passes on that layout but for one
 check: the views' port slacks, where a top reads 32.19 ps more hold slack
 at `scan_out[2]` in shift at SS than the block has, against a known band
-of 0 to 30 ps (listed under What is open). The release bars
-(`signoff run --release`) have not been run on run 09.
+of 0 to 30 ps (listed under What is open). `signoff run
+signoff/orx_cal.toml --release` on the same clone and build, at `9ddf42d`
+(no flow input changed since `32242cd`), with its own output folder, also
+gave SIGNOFF PASS (30 checks pass, 19 minutes). No release has been tagged
+from run 09.
 
 **Release 1.0** is commit `a620bab`, tagged `v1.0`, signed off on run 05's
 layout (run 06, SIGNOFF PASS from a clean checkout, and the release bars
@@ -185,5 +188,5 @@ across a hierarchy does not apply to it.
   (77,702 cells against about 50,000).
 - The SRAM and register-file models are abstract and typical-only, so the
   power, drop and macro timing figures that rest on them are estimates.
-- The release bars (`signoff run --release`) have not been run on run 09,
-  and no release has been tagged from it.
+- No release has been tagged from run 09 (the release bars pass on it);
+  release 1.0 stays the tagged release.
