@@ -83,8 +83,8 @@ bench through `signoff run --only lock,design,bench`. CI (`.ci/run`) runs
 it in one lane, mutants and coverage in a second, and in a third the flow
 through global placement with its gate on constraints, supplies and macros,
 early sign-off on the placed database and the floorplan check. CI passed in
-504 s on a fresh clone of `9ddf42d` with an empty HOME on 15 cores (443 s
-on `d7dac99`; 496 s on `50706bf` on ten cores beside a flow run), within
+488 s on a fresh clone of `cde3367` with an empty HOME on 15 cores (504 s
+on `9ddf42d`; 496 s on `50706bf` on ten cores beside a flow run), within
 its 20-minute aim. CI does not route.
 
 The full pass is
@@ -149,9 +149,9 @@ across a hierarchy does not apply to it.
   SS on run 09, the two misses of release 1.0), SLVT share and utilization,
   the scan trace and shift, the four-state reset and the clock controller
   simulations of the final netlist.
-- CI within 20 minutes: 504 s on a fresh clone of `9ddf42d` with an empty
-  HOME on 15 cores, own checks running beside it (496 s on `50706bf`, on
-  ten cores beside a flow run), 6 of 6 lanes.
+- CI within 20 minutes: 488 s on a fresh clone of `cde3367` with an empty
+  HOME on 15 cores (504 s on `9ddf42d` with own checks beside it, 496 s on
+  `50706bf` on ten cores beside a flow run), 6 of 6 lanes.
 
 ## What is open
 
