@@ -167,7 +167,10 @@ across a hierarchy does not apply to it.
   ps; a few ps are not accounted for). The band's written cause (one
   clock-to-output table from the latest arrival) is wrong; the same
   mechanism has a 0 to 35 ps band at the inputs. The check and its band
-  are unchanged in this run (run 09 record).
+  are unchanged in this run (run 09 record), and the miss stands as an own
+  row in `signoff/pending` (added at `402e3dd`, after the signed commit;
+  `signoff run --only lock,rebuilt,clocks` with it on the run 09 build
+  passed all three, the full run was not repeated).
 - The clock step's two gate moves put clock gates on `delaynet_2_dsp_clk`,
   which the global router then routes as a leaf net on the signal layers:
   `u_equalizer/u_e0_gate/u_icg/CLK` reads 89.1 ps of routed slew at TT.
