@@ -104,13 +104,29 @@ views-check: $(FLOW_SEQ_LIBS)
 		status=$$?; cat $(VIEWS_CHECK)/port_slack.txt; exit $$status
 
 # The check must fail on a copy of the functional SS view whose clock-to-
-# output arc of lrn_valid is 20% slower, and refuse a block report cut
-# short. The LEF check must fail on a copy whose M1 obstruction covers the
-# whole box, notch included.
+# output arc of lrn_valid is 20% slower, on a copy of the shift SS view
+# whose arc of scan_out[2] is 5% faster (its hold difference then falls
+# short of the expected one), refuse a block report cut short, and refuse
+# one without the arrival lines that the expected differences need. The
+# LEF check must fail on a copy whose M1 obstruction covers the whole box,
+# notch included.
 VIEWS_FAULT := $(VIEWS_DIR)/faults
 
-views-fault: $(VIEWS_CHECK)/ports_func_SS_block.txt $(VIEWS_DIR)/orx_cal_func_SS.lib $(VIEWS_DIR)/orx_cal_func_SS.sdc $(VIEWS_DIR)/orx_cal.lef
-	mkdir -p $(VIEWS_FAULT)/slow_arc $(VIEWS_FAULT)/cut
+views-fault: $(VIEWS_CHECK)/ports_func_SS_block.txt $(VIEWS_DIR)/orx_cal_func_SS.lib $(VIEWS_DIR)/orx_cal_func_SS.sdc $(VIEWS_DIR)/orx_cal.lef \
+		$(VIEWS_CHECK)/ports_shift_SS_block.txt $(VIEWS_CHECK)/ports_shift_SS_top.txt $(VIEWS_DIR)/orx_cal_shift_SS.lib $(VIEWS_DIR)/orx_cal_shift_SS.sdc
+	mkdir -p $(VIEWS_FAULT)/slow_arc $(VIEWS_FAULT)/cut $(VIEWS_FAULT)/fast_arc $(VIEWS_FAULT)/no_arrivals
+	python3 tests/faults/views_slow_arc.py $(VIEWS_DIR)/orx_cal_shift_SS.lib "scan_out[2]" 0.95 > $(VIEWS_FAULT)/orx_cal_shift_SS.lib
+	cp $(VIEWS_CHECK)/ports_shift_SS_block.txt $(VIEWS_FAULT)/fast_arc/
+	env VIEWS_SIDE=top VIEWS_MODE=shift VIEWS_CORNER=ss VIEWS_LIB=$(VIEWS_FAULT)/orx_cal_shift_SS.lib \
+		VIEWS_SDC=$(VIEWS_DIR)/orx_cal_shift_SS.sdc VIEWS_LEF=$(VIEWS_DIR)/orx_cal.lef VIEWS_REPORT=$(VIEWS_FAULT)/fast_arc/ports_shift_SS_top.txt \
+		$(VIEWS_OPENROAD) $(FLOW_DIR)/scripts/views_ports.tcl > $(VIEWS_FAULT)/fast_arc.log 2>&1
+	! python3 scripts/check_port_slack.py $(VIEWS_KNOWN) $(VIEWS_FAULT)/fast_arc shift_SS > $(VIEWS_FAULT)/fast_arc.txt
+	grep "^shift_SS .* scan_out .* hold .* FAIL" $(VIEWS_FAULT)/fast_arc.txt
+	grep "^FAIL shift_SS scan_out\[2\] hold: .* expected " $(VIEWS_FAULT)/fast_arc.txt
+	grep -v " output arrival " $(VIEWS_CHECK)/ports_shift_SS_block.txt > $(VIEWS_FAULT)/no_arrivals/ports_shift_SS_block.txt
+	cp $(VIEWS_CHECK)/ports_shift_SS_top.txt $(VIEWS_FAULT)/no_arrivals/
+	! python3 scripts/check_port_slack.py $(VIEWS_KNOWN) $(VIEWS_FAULT)/no_arrivals shift_SS > $(VIEWS_FAULT)/no_arrivals.txt
+	grep "^ERROR late_clock_to_output: no arrival line for " $(VIEWS_FAULT)/no_arrivals.txt
 	python3 tests/faults/views_slow_arc.py $(VIEWS_DIR)/orx_cal_func_SS.lib lrn_valid 1.2 > $(VIEWS_FAULT)/orx_cal_func_SS.lib
 	cp $(VIEWS_CHECK)/ports_func_SS_block.txt $(VIEWS_FAULT)/slow_arc/
 	env VIEWS_SIDE=top VIEWS_MODE=func VIEWS_CORNER=ss VIEWS_LIB=$(VIEWS_FAULT)/orx_cal_func_SS.lib \
@@ -127,4 +143,4 @@ views-fault: $(VIEWS_CHECK)/ports_func_SS_block.txt $(VIEWS_DIR)/orx_cal_func_SS
 		$(VIEWS_DIR)/orx_cal.lef > $(VIEWS_FAULT)/orx_cal.lef
 	! python3 scripts/views_lef.py --check $(VIEWS_FAULT)/orx_cal.lef $(VIEWS_WORK)/orx_cal.outline > $(VIEWS_FAULT)/lef.txt
 	grep "^views_lef: FAIL obstruction on M1 reaches outside the outline" $(VIEWS_FAULT)/lef.txt
-	@echo "views-fault: the port check caught the slow arc and the cut report, and the LEF check the obstructed notch"
+	@echo "views-fault: the port check caught the slow and the fast arc, the cut report and the missing arrivals, and the LEF check the obstructed notch"

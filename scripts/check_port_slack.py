@@ -5,6 +5,11 @@ usage: check_port_slack.py KNOWN REPORTS PAIR...
 
 REPORTS holds ports_PAIR_block.txt and ports_PAIR_top.txt from
 flow/scripts/views_ports.tcl for each PAIR (MODE_CORNER).
+
+A known difference gives either a range (low_ps, high_ps) or an expected
+value for each port: expected = "latest_arrival" is the early derate times
+the port's latest arrival without derates, less its earliest arrival with
+them, from the arrival lines of the block's report.
 """
 
 import sys
@@ -33,7 +38,8 @@ class ReportError(Exception):
 
 
 def read_report(path, side, pair):
-    """{(port, check): slack or None} from one report, which must be whole."""
+    """{(port, check): slack or None} and {port: (late, early, early derated)}
+    from one report, which must be whole. Only a block's report has arrivals."""
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:
@@ -43,9 +49,15 @@ def read_report(path, side, pair):
         raise ReportError(f"{path}: not a {side} report of {mode} at {corner}")
     if lines[-1] != "# end":
         raise ReportError(f"{path}: cut short, no end line")
-    slacks = {}
+    slacks, arrivals = {}, {}
     for number, line in enumerate(lines[1:-1], 2):
         words = line.split()
+        if side == "block" and len(words) == 7 and words[1:3] == ["output", "arrival"]:
+            try:
+                arrivals[words[0]] = tuple(float(value) for value in words[3:6])
+            except ValueError:
+                raise ReportError(f"{path}:{number}: unreadable arrival line '{line}'")
+            continue
         if len(words) != 5 or words[1] not in ("input", "output") or words[2] not in ("setup", "hold"):
             raise ReportError(f"{path}:{number}: unreadable line '{line}'")
         port, _, check, value, _ = words
@@ -53,7 +65,25 @@ def read_report(path, side, pair):
             slacks[(port, check)] = None if value == "-" else float(value)
         except ValueError:
             raise ReportError(f"{path}:{number}: unreadable slack '{value}'")
-    return slacks
+    return slacks, arrivals
+
+
+def expected_difference(entry, port, arrivals):
+    """A known difference's expected value at a port, or None for a range entry.
+
+    latest_arrival: the model's clock-to-output table of each edge holds the
+    latest arrival without derates, which a top derates early, while the
+    block's hold counts from its earliest arrival with derates. The early
+    derate is the ratio of the block's earliest arrivals with and without.
+    """
+    if "expected" not in entry:
+        return None
+    if port not in arrivals:
+        raise ReportError(f"{entry['name']}: no arrival line for {port} in the block's report")
+    late, early, derated = arrivals[port]
+    if early <= 0:
+        raise ReportError(f"{entry['name']}: earliest arrival {early} ps at {port}")
+    return derated / early * late - derated
 
 
 def matches(entry, port, group, check, mode, corner):
@@ -63,11 +93,12 @@ def matches(entry, port, group, check, mode, corner):
             and mode in entry.get("modes", [mode]) and corner in entry.get("corners", [corner]))
 
 
-def compare(pair, block, top, known, tolerance):
+def compare(pair, block, top, arrivals, known, tolerance):
     """Rows (pair, group, check, count, block worst, top worst, low, high, verdict) and failures.
 
     A port's difference is the top's slack minus the block's. It passes within
-    the tolerance, or within the range of a known difference for its check.
+    the tolerance, or within the range of a known difference for its check,
+    or within the tolerance of a known difference's expected value.
     """
     mode, corner = pair.split("_")
     if set(block) != set(top):
@@ -80,7 +111,7 @@ def compare(pair, block, top, known, tolerance):
             timed = [key for key in keys if block[key] is not None or top[key] is not None]
             if not keys:
                 continue
-            differences, verdicts = [], set()
+            differences, verdicts, deviations = [], set(), []
             for key in timed:
                 if block[key] is None or top[key] is None:
                     side = "top" if top[key] is None else "block"
@@ -91,17 +122,30 @@ def compare(pair, block, top, known, tolerance):
                 differences.append(difference)
                 if abs(difference) <= tolerance:
                     continue
-                entries = [entry for entry in known if matches(entry, key[0], group, check, mode, corner)
-                           and entry["low_ps"] <= difference <= entry["high_ps"]]
+                entries, expected = [], []
+                for entry in known:
+                    if not matches(entry, key[0], group, check, mode, corner):
+                        continue
+                    value = expected_difference(entry, key[0], arrivals)
+                    if value is None and entry["low_ps"] <= difference <= entry["high_ps"]:
+                        entries.append(entry)
+                    elif value is not None:
+                        expected.append(value)
+                        if abs(difference - value) <= tolerance:
+                            entries.append(entry)
+                            deviations.append(difference - value)
                 if entries:
                     verdicts.add(entries[0]["name"])
                 else:
+                    against = "".join(f", expected {value:+.2f} ps" for value in expected)
                     failures.append(((pair, group, check), difference,
                                      f"{pair} {key[0]} {check}: top {top[key]:.2f} ps against the block's "
-                                     f"{block[key]:.2f} ps, a difference of {difference:+.2f} ps"))
+                                     f"{block[key]:.2f} ps, a difference of {difference:+.2f} ps{against}"))
                     verdicts.add("FAIL")
             worst = [min((side[key] for key in timed if side[key] is not None), default=None) for side in (block, top)]
             verdict = "FAIL" if "FAIL" in verdicts else " ".join(sorted(verdicts)) or "PASS"
+            if deviations and verdict != "FAIL":
+                verdict += f" (off expected {min(deviations):+.2f}..{max(deviations):+.2f})"
             if not timed:
                 verdict = "untimed"
             rows.append((pair, group, check, len(keys), *worst,
@@ -133,17 +177,21 @@ def main():
         if not groups + ports or set(groups) - set(GROUPS) or set(ports) - set(GROUP_OF) or not entry.get("reason"):
             print(f"ERROR {known_path}: {entry.get('name')} names an unknown group or port, or gives no reason")
             return 1
+        ranged = isinstance(entry.get("low_ps"), (int, float)) and isinstance(entry.get("high_ps"), (int, float))
+        if ranged == ("expected" in entry) or entry.get("expected", "latest_arrival") != "latest_arrival":
+            print(f"ERROR {known_path}: {entry.get('name')} needs either low_ps and high_ps or expected = \"latest_arrival\"")
+            return 1
 
     print(f"{'pair':<12} {'group':<12} {'check':<6} {'ports':>5} {'block':>9} {'top':>9} {'difference (ps)':>17}  verdict")
     failures, errors, used = [], [], set()
     for pair in pairs:
         try:
-            block = read_report(f"{reports}/ports_{pair}_block.txt", "block", pair)
-            top = read_report(f"{reports}/ports_{pair}_top.txt", "top", pair)
+            block, arrivals = read_report(f"{reports}/ports_{pair}_block.txt", "block", pair)
+            top, _ = read_report(f"{reports}/ports_{pair}_top.txt", "top", pair)
             for port, _ in block:
                 if port.split("[")[0] not in GROUP_OF:
                     raise ReportError(f"{pair}: port {port} is in no group")
-            rows, found = compare(pair, block, top, entries, tolerance)
+            rows, found = compare(pair, block, top, arrivals, entries, tolerance)
         except ReportError as error:
             errors.append(str(error))
             continue
@@ -152,7 +200,7 @@ def main():
             span = "-" if low is None else f"{text(low, True)}..{text(high, True)}"
             print(f"{pair_name:<12} {group:<12} {check:<6} {count:>5} {text(block_worst):>9} {text(top_worst):>9} "
                   f"{span:>17}  {verdict}")
-            used.update(verdict.split())
+            used.update(verdict.split(" (")[0].split())
 
     # the three worst ports of each failing group and check
     shown = {}

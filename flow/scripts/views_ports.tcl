@@ -104,5 +104,46 @@ foreach port [get_ports *] {
     puts $file "[get_full_name $port] $direction $check $value $clock"
   }
 }
+
+# The block alone: arrivals at each output of the clock that launches its
+# worst hold path, for the expected hold difference at the outputs
+# (views/port_slack_known.toml). write_timing_model sets the derates aside
+# and writes one clock-to-output table per output edge from the latest
+# arrival, which a top then derates early. Each line: latest and earliest
+# arrival without derates and earliest with them, each the least over the
+# two output edges, in ps.
+if {$side eq "block"} {
+  proc edge_arrivals {clock port delay} {
+    set times {}
+    foreach edge {rise fall} {
+      set ends [find_timing_paths -from $clock -${edge}_to $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+      foreach end $ends {
+        lappend times [expr {[[$end path] arrival] * 1e12}]
+      }
+    }
+    return $times
+  }
+  set launches {}
+  foreach port [all_outputs] {
+    set ends [find_timing_paths -to $port -path_delay min -group_path_count 1 -endpoint_path_count 1]
+    set end [lindex $ends 0]
+    if {$end eq "" || [get_property $end startpoint_clock] eq ""} {
+      continue
+    }
+    set clock [get_property $end startpoint_clock]
+    dict set launches [get_full_name $port] [list $port $clock [edge_arrivals $clock $port min]]
+  }
+  unset_timing_derate
+  dict for {name launch} $launches {
+    lassign $launch port clock derated
+    set late [edge_arrivals $clock $port max]
+    set early [edge_arrivals $clock $port min]
+    if {[llength $derated] != 2 || [llength $late] != 2 || [llength $early] != 2} {
+      error "no arrival at both edges of $name from [get_name $clock]: $derated / $late / $early"
+    }
+    puts $file [format "%s output arrival %.2f %.2f %.2f [get_name $clock]" $name \
+      [tcl::mathfunc::min {*}$late] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::min {*}$derated]]
+  }
+}
 puts $file "# end"
 close $file
