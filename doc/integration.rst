@@ -614,7 +614,7 @@ margin at those ports or time the paths flat with the netlist and SPEF.
      - hold at every clocked output
      - +6.2 to +23.3 on the functional clocks, +8.8 to +29.0 on
        ``scan_clk``
-     - 0 to +30
+     - 0 to +30 (expected per port from ``df3cb6d`` on)
    * - Unclocked inputs
      - setup of ``dsp_rst_n``, ``orx_rst_n``, ``ahb_hresetn`` and
        ``scan_pulses``
@@ -628,6 +628,20 @@ margin at those ports or time the paths flat with the netlist and SPEF.
      - setup in ``func`` and ``capture``
      - -339.1 to -192.1
      - -550 to 0
+
+The late clock-to-output difference has a known size at each output. The
+timing model holds one clock-to-output table for each output edge, made
+from the block's latest arrival without derates, and a top derates that
+table early, while the block's hold counts from its earliest arrival with
+derates. The two arrivals differ by 18 to 32 ps at SS even without derates,
+mostly because the earliest path takes the low end of the cells' input
+capacitance ranges. From ``df3cb6d`` on, the block's report gives each
+output's arrivals and the check expects the early derate times the latest
+arrival, less the earliest derated one, within 4 ps. On run 09's layout
+every output came within -2.00 to +2.05 ps of that figure, the largest
+difference being +32.19 ps at ``scan_out[2]`` in ``shift`` at SS (+30.14 ps
+expected). A top that reads the views overstates hold at the outputs by
+these amounts, so it should keep them as margin there.
 
 Open items
 ----------
