@@ -244,6 +244,20 @@ the mechanism is the same as for the inputs' hold (``ocv_inputs_hold``,
 a check that predicts each port's difference from the block's own early
 arrival would be tighter than either band.
 
+The inference above is wrong, and the band's reason was right. The run 09
+Liberty view holds, for ``scan_out[2]`` at the top's 4 fF, a rise arc of
+562.9 ps and a fall arc of 564.5 ps, without derates. The top derates them
+itself (views' SDC, 0.95 and 1.05): 0.95 x 562.9 = 534.75 ps is its hold
+arrival and 1.05 x 564.5 = 592.7 ps its setup arrival. OpenSTA's timing
+model writer sets the derates aside and builds each output edge's table
+from the latest arrival, for hold too. In the block without derates the
+latest and earliest arrivals at ``scan_out[2]`` are 584.88 and 553.15 ps,
+because the earliest path reads the low end of the cells' input capacitance
+ranges (BUFx2 input A, 0.38 to 0.52 fF). The check now expects
+0.95 x 584.88 - 525.49 = +30.14 ps there (``df3cb6d``), and ``make
+own-checks`` passes on this layout with every output within -2.00 to
++2.05 ps of its expected difference.
+
 .. list-table:: Own clock checks, ps (late, without derates, SPEF)
    :header-rows: 1
 
