@@ -166,11 +166,21 @@ across a hierarchy does not apply to it.
 
 ## What is open
 
-- The clock step's two gate moves put clock gates on `delaynet_2_dsp_clk`,
-  which the global router then routes as a leaf net on the signal layers:
-  `u_equalizer/u_e0_gate/u_icg/CLK` reads 89.1 ps of routed slew at TT.
-  Sign-off's clock slew counts registers' clock pins only, so it passes;
-  the gate's timing is in sign-off's slack.
+- Slew inside the dsp_clk tree. On run 09's routed layout at TT, 9 of 7,301
+  clock-net input pins read more than 60 ps, all buffer or gate inputs that
+  sign-off's clock slew (registers' clock pins) does not count: the SRAM
+  clock buffers `macro_clkbuf_23` (148.5 ps) and `macro_clkbuf_9` (126.1)
+  on `delaynet_2_dsp_clk`, four more SRAM clock buffers on leaf nets (61 to
+  102 ps), the e0 gate's clock pin (87.9 ps) and the `scan_clk` port buffer
+  (73.7 ps). Each SRAM clock buffer hangs from the tree net whose arrival
+  matches the registers', chosen without regard to distance, so the wire
+  to the buffer beside its SRAM can be long (`macro_clkbuf_23` sits about
+  110 um from the driver of its net). The clock step's two gate moves
+  onto `delaynet_2_dsp_clk` make it slower still. A BUFx4 of its own ahead
+  of each moved gate, tried from run 09's global route in a scratch
+  session, left the net's slew as it was (144 ps at `macro_clkbuf_23` at
+  SS) and made the e0 branch 38 ps later, so it was not kept. The slews
+  are inside sign-off's slack.
 - The routed ECO routes every signal net again whenever it adds a cell (51
   minutes in run 09). Routing only the touched nets left 504 spacing
   violations and a DRT-1231 stop in untouched areas (run 08); why is not
