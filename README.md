@@ -25,8 +25,9 @@ expects each output's hold difference from the block's own arrivals in
 place of a fixed band. `signoff run
 signoff/orx_cal.toml --release` on the same clone and build, at `9ddf42d`
 (no flow input changed since `32242cd`), with its own output folder, also
-gave SIGNOFF PASS (30 checks pass, 19 minutes). No release has been tagged
-from run 09.
+gave SIGNOFF PASS (30 checks pass, 19 minutes), and `make signoff` at
+`6acc862` on that build, with `signoff/pending` gone, passed 30 checks in
+21 minutes. No release has been tagged from run 09.
 
 **Release 1.0** is commit `a620bab`, tagged `v1.0`, signed off on run 05's
 layout (run 06, SIGNOFF PASS from a clean checkout, and the release bars
