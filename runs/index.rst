@@ -110,3 +110,13 @@ reaches them.
      - 0
      - 10,418 um\ :sup:`2`
      - Lockup latches left on their leaf nets: clock slew 56.85 ps, sign-off's worst setup +15.1 ps and hold +7.5 ps; own checks pass but for one views port slack (scan_out[2] hold, +32.19 ps against a 30 ps band); at df3cb6d, whose check expects each output's difference (+30.14 ps there), own checks pass, and sign-off at 6acc862 on the same build passes 30 checks
+   * - 10
+     - fresh clone of f26a333 (branch run10)
+     - GDS and views, no sign-off
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - Count gate moves past its delay buffer: latest dsp_clk register 340.4 ps routed at SS (run 09: 344.8), not signed off
