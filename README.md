@@ -167,6 +167,12 @@ across a hierarchy does not apply to it.
 
 ## What is open
 
+- `dsp_clk` insertion leaves 5.8 ps to the 350 ps limit at SS on run 09
+  (344.2 ps), less than run 03's 10.9 ps. Run 10 (branch `run10`, commit
+  `f26a333`) moves the count gate past its delay buffer, which the clock
+  step had missed by name, and reads 340.4 ps on its detailed route, still
+  1.3 ps short of 339.1 ps; it was built through the views but not signed
+  off, so main keeps run 09's flow.
 - Slew inside the dsp_clk tree. On run 09's routed layout at TT, 9 of 7,301
   clock-net input pins read more than 60 ps, all buffer or gate inputs that
   sign-off's clock slew (registers' clock pins) does not count: the SRAM
