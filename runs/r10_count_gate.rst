@@ -20,6 +20,11 @@ last part of the name.
 
     Clock branches: u_basis_acc/u_count_gate/u_icg moves ahead of u_basis_acc/u_count_gate/delaybuf_3_dsp_clk (34.5 ps), 366.7 to 366.9 ps
 
+The global route and the ECO's detailed route of run 10 end clean::
+
+    Total          4141122        741866           17.91%             0 /  0 /  0
+    [INFO DRT-0199]   Number of violations = 0.
+
 Figures
 -------
 
@@ -58,5 +63,5 @@ was taken out before run 10 started.
 Not done
 --------
 
-Sign-off, the views' commit and our own checks on run 10 were not run in
-this session.
+Sign-off, the views' commit, our own checks, the layout picture and the
+worst paths of run 10 were not made in this session.
