@@ -152,7 +152,7 @@ proc trim_clock_branches {branches ungated} {
     lassign $branch clock range
     lassign $range low high
     set driver [output_driver [[$gate findITerm CLK] getNet]]
-    if {![string match delaybuf_* [$driver getName]]} {
+    if {![string match delaybuf_* [file tail [$driver getName]]]} {
       continue
     }
     set delay [expr {[pin_arrival [sta_name $driver]/Y $clock] - [pin_arrival [sta_name $driver]/A $clock]}]
