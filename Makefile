@@ -48,12 +48,36 @@ include flow/flow.mk
 include tests/netlist/netlist.mk
 include flow/views.mk
 
-# The full pass: synthesis, scan, clock trees, routing and GDS, then every
-# sign-off check in every mode and corner. RECORD=1 renews runs/signoff.csv.
-SIGNOFF_JOBS ?= 12
+# The full pass: synthesis, scan, clock trees, routing and GDS, the views,
+# then every sign-off check in every mode and corner side by side with our
+# own checks (own-checks below). The command takes ten jobs and the own
+# checks at most four sessions at a time, within the machine's 15 cores.
+# The pass fails when either fails; each part's time is printed, and the
+# own checks' output is in build/logs/own_checks.log. RECORD=1 renews
+# runs/signoff.csv.
+SIGNOFF_JOBS ?= 10
+SIGNOFF_LOGS := build/logs
 signoff: flow-final flow-feed
 	$(MAKE) --no-print-directory views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record)
+	$(MAKE) --no-print-directory signoff-checks
+
+# the checks of the full pass alone, on the build as it stands
+.PHONY: signoff-checks
+signoff-checks:
+	@test -f $(FLOW_RESULTS)/6_final.odb && test -f $(VIEWS_DIR)/orx_cal.lef \
+		|| { echo "signoff-checks: no final database or views in build/; run make signoff"; exit 1; }
+	mkdir -p $(SIGNOFF_LOGS)
+	rm -f $(SIGNOFF_LOGS)/own_checks.rc $(SIGNOFF_LOGS)/own_checks.seconds
+	start=$$(date +%s); \
+	( $(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own_checks.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/own_checks.rc; echo $$(( $$(date +%s) - start )) > $(SIGNOFF_LOGS)/own_checks.seconds ) & \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record); signoff_rc=$$?; \
+	signoff_seconds=$$(( $$(date +%s) - start )); \
+	wait; \
+	own_rc=$$(cat $(SIGNOFF_LOGS)/own_checks.rc 2>/dev/null || echo missing); \
+	tail -25 $(SIGNOFF_LOGS)/own_checks.log; \
+	echo "signoff: sign-off command exit $$signoff_rc in $$signoff_seconds s; own checks exit $$own_rc in $$(cat $(SIGNOFF_LOGS)/own_checks.seconds 2>/dev/null || echo ?) s"; \
+	test "$$signoff_rc" = 0 && test "$$own_rc" = 0
 
 # Our own checks on the final layout and netlist: insertion delay, skew,
 # SLVT share and utilization, and the netlist simulations with their faults
