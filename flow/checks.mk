@@ -52,8 +52,13 @@ flow-cell-checks: $(FLOW_CHECK_REPORTS)/cells.txt
 # latest dsp_clk sink, name that sink, and see it at least 100 ps later than
 # before, so that the fault counts even where the stage misses already. The
 # copy is read with placement parasitics, since the SPEF no longer matches
-# its nets. The checker must also refuse a cut report and a missing one.
+# its nets. The slew at clock-net input pins must miss at TT on a copy whose
+# buffer ahead of that sink is the kit's weakest, at a pin of the weakened
+# net; the nets are unchanged, so the copy keeps the SPEF. The checker must
+# also refuse a cut report, a report without the slew section, and a
+# missing one.
 FLOW_CLOCK_FAULT := $(FLOW_CHECK_STAGE)_clock_fault
+FLOW_SLEW_FAULT := $(FLOW_CHECK_STAGE)_slew_fault
 FLOW_FAULT_REPORTS := $(FLOW_CHECK_REPORTS)/faults
 
 flow-clock-fault: $(FLOW_CHECK_REPORTS)/clocks_func_ss.txt
@@ -68,12 +73,24 @@ flow-clock-fault: $(FLOW_CHECK_REPORTS)/clocks_func_ss.txt
 		&& grep "^skew .* func ss dsp_clk " $(FLOW_FAULT_REPORTS)/slow_leaf.txt | grep -F "MISS  $$sink against"
 	awk '$$1 == "dsp_clk" && $$2 ~ /^[0-9]+$$/ { latest[FILENAME] = $$3 } \
 		END { exit !(latest[ARGV[2]] >= latest[ARGV[1]] + 100) }' $< $(FLOW_FAULT_REPORTS)/clocks_func_ss.txt
+	CHECK_PLACED=$(FLOW_CHECK_DB) CHECK_REPORT=$< CHECK_FAULTY=$(FLOW_RESULTS)/$(FLOW_SLEW_FAULT).odb \
+		CHECK_PINS=$(FLOW_FAULT_REPORTS)/weak_leaf_pins.txt \
+		openroad -no_init -no_splash -exit -threads 1 tests/faults/clock_weak_leaf.tcl > $(FLOW_LOGS)/slew_fault.log 2>&1
+	FLOW_MODE=func FLOW_CORNER=tt FLOW_STAGE=$(FLOW_SLEW_FAULT) FLOW_SPEF=$(FLOW_CHECK_SPEF) \
+		FLOW_REPORT=$(FLOW_FAULT_REPORTS)/clocks_func_tt.txt \
+		$(FLOW_CHECK_OPENROAD) $(FLOW_DIR)/scripts/report_clocks.tcl > $(FLOW_LOGS)/slew_fault_report.log 2>&1
+	! python3 scripts/check_clock_limits.py $(FLOW_FAULT_REPORTS)/clocks_func_tt.txt > $(FLOW_FAULT_REPORTS)/weak_leaf.txt
+	pin=$$(sed -n 's/^tree_slew .* func tt .* MISS  \(\S*\) .*/\1/p' $(FLOW_FAULT_REPORTS)/weak_leaf.txt); \
+		test -n "$$pin" && grep -qxF "$$pin" $(FLOW_FAULT_REPORTS)/weak_leaf_pins.txt
 	head -4 $< > $(FLOW_FAULT_REPORTS)/cut.txt
 	! python3 scripts/check_clock_limits.py $(FLOW_FAULT_REPORTS)/cut.txt > $(FLOW_FAULT_REPORTS)/cut_check.txt
 	grep "^ERROR .*cut.txt: no count of unclocked register pins" $(FLOW_FAULT_REPORTS)/cut_check.txt
+	grep -v "^Clock-net input pins:" $< > $(FLOW_FAULT_REPORTS)/no_slew.txt
+	! python3 scripts/check_clock_limits.py $(FLOW_FAULT_REPORTS)/no_slew.txt > $(FLOW_FAULT_REPORTS)/no_slew_check.txt
+	grep "^ERROR .*no_slew.txt: no slew of clock-net input pins" $(FLOW_FAULT_REPORTS)/no_slew_check.txt
 	! python3 scripts/check_clock_limits.py $(FLOW_FAULT_REPORTS)/absent.txt > $(FLOW_FAULT_REPORTS)/absent_check.txt
 	grep "^ERROR .*absent.txt: .*No such file" $(FLOW_FAULT_REPORTS)/absent_check.txt
-	@echo "flow-clock-fault: insertion delay and skew caught the slow leaf, and the checker refused a cut and a missing report"
+	@echo "flow-clock-fault: insertion delay and skew caught the slow leaf, the clock-net slew caught the weak leaf buffer, and the checker refused a cut and a missing report"
 
 # The SLVT share must miss with every cell swapped to SLVT and pass with
 # every cell swapped to LVT.

@@ -10,6 +10,10 @@ import sys
 INSERTION_LIMIT_PS = 350.0
 SKEW_LIMIT_PS = 80.0
 SLVT_LIMIT_PCT = 32.0
+# slew at every input pin on a clock net, held at TT as the specification
+# holds clock slew; the other corners are reported beside it
+CLOCK_SLEW_LIMIT_PS = 60.0
+CLOCK_SLEW_CORNER = "tt"
 START_UTILIZATION_PCT = 53.0
 
 # insertion delay is judged on the fast clocks wherever they clock registers
@@ -54,10 +58,19 @@ def read_clocks(lines):
         clocks[name] = {"sinks": sinks, "latest": latest, "earliest": earliest, "skew": skew, "root_latest": root_latest}
         index += 1
 
-    # worst sinks, and the register clock pins that no clock reaches
+    # worst sinks, the slew at clock-net input pins, and the register clock
+    # pins that no clock reaches
     sinks = {}
     unclocked = None
+    slew = None
+    slew_pins = []
     for text in lines[index:]:
+        total = re.match(rf"Clock-net input pins: (\d+), worst slew ({NUMBER}) ps$", text)
+        if total:
+            slew = {"pins": int(total.group(1)), "worst": float(total.group(2))}
+        listed = re.match(rf"slew\s+({NUMBER})\s+(\S+) (\S+)$", text)
+        if listed:
+            slew_pins.append((float(listed.group(1)), listed.group(2), listed.group(3)))
         entry = re.match(rf"(\S+)\s+(latest|earliest)\s+({NUMBER})\s+(\S+)$", text)
         if entry:
             sinks.setdefault((entry.group(1), entry.group(2)), entry.group(4))
@@ -66,6 +79,10 @@ def read_clocks(lines):
             unclocked = int(count.group(1))
     if unclocked is None:
         raise ReportError("no count of unclocked register pins")
+    if slew is None or slew["pins"] < 1:
+        raise ReportError("no slew of clock-net input pins")
+    if not slew_pins or abs(slew_pins[0][0] - slew["worst"]) > 0.05:
+        raise ReportError("worst clock-net input pin not listed")
     for name in clocks:
         if clocks[name]["sinks"] and ((name, "latest") not in sinks or (name, "earliest") not in sinks):
             raise ReportError(f"no worst sinks listed for {name}")
@@ -73,11 +90,11 @@ def read_clocks(lines):
     missing = [name for name in DOMAINS[mode] if name not in clocks or not clocks[name]["sinks"]]
     if missing:
         raise ReportError(f"{' and '.join(missing)} reach no register beyond the clock roots in {mode}")
-    return stage, mode, corner, clocks, sinks, unclocked
+    return stage, mode, corner, clocks, sinks, unclocked, (slew, slew_pins)
 
 
 def judge_clocks(lines):
-    stage, mode, corner, clocks, sinks, unclocked = read_clocks(lines)
+    stage, mode, corner, clocks, sinks, unclocked, (slew, slew_pins) = read_clocks(lines)
     misses = 0
     where = f"{stage} {mode} {corner}"
 
@@ -97,6 +114,15 @@ def judge_clocks(lines):
         misses += verdict == "MISS"
         line("skew", f"{where} {name}", f"{skew:.1f} ps", f"<= {SKEW_LIMIT_PS:.0f} ps", verdict,
              f"{sinks[(name, 'latest')]} against {sinks[(name, 'earliest')]}")
+
+    worst, pin, cell = slew_pins[0]
+    if corner == CLOCK_SLEW_CORNER:
+        verdict = "PASS" if worst <= CLOCK_SLEW_LIMIT_PS else "MISS"
+        misses += verdict == "MISS"
+        limit = f"<= {CLOCK_SLEW_LIMIT_PS:.0f} ps"
+    else:
+        verdict, limit = "INFO", f"{CLOCK_SLEW_CORNER} only"
+    line("tree_slew", where, f"{worst:.1f} ps", limit, verdict, f"{pin} ({cell}), worst of {slew['pins']:,} pins")
 
     # A register that no clock reaches has no latency, so the figures above
     # would leave it out unseen.

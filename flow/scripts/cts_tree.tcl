@@ -114,6 +114,91 @@ foreach {root port} {u_occ_dsp dsp_clk u_occ_orx orx_clk u_hclk_mux hclk} {
     -buffer_name clkbuf_port_$port -net_name ${port}_buffered
 }
 
+# Long hops inside the trees
+# The tree builder reaches some loads of a tree buffer through more than
+# 100 um: on run 10 the BUFx16f clkbuf_1_1__f_dsp_core_clk drove three leaf
+# buffers 106 to 109 um away, which read 59.7 ps of slew at TT routed (80
+# on the global route), at the specification's 60 ps. Loads of a tree
+# buffer beyond far_hop get one BUFx12f of their own, halfway between the
+# buffer and their middle, which shortens the tree net's longest wire to
+# about half and drives the far loads from nearby.
+set far_hop 85000
+set far_buffers 0
+set far_hops {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_hop} {
+      lappend far [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set x [expr {($driver_x + $sum_x / [llength $far]) / 2000.0}]
+  set y [expr {($driver_y + $sum_y / [llength $far]) / 2000.0}]
+  lappend far_hops [$driver getName] $far $x $y
+}
+foreach {driver far x y} $far_hops {
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $far -location [list $x $y] \
+    -buffer_name clkbuf_far_[incr far_buffers]
+  puts "Long hops: $driver drives [llength $far] loads beyond [expr {$far_hop / 1000}] um, now through clkbuf_far_$far_buffers"
+}
+
+# The scan clock port
+# The tree builder puts scan_clk's root buffer at the middle of its sinks,
+# 122 um from the port at the die's corner, and the port drove that wire
+# alone: 73.7 ps of slew at clkbuf_0_scan_clk's input on run 10's routed
+# layout at TT, against 60 ps. The port now drives a strong buffer beside
+# it, as the other clock ports do, and each hop from there longer than
+# 55 um gets a buffer halfway.
+set scan_port [$block findBTerm scan_clk]
+set box [$scan_port getBBox]
+set x [expr {max([$core xMin] + 1000, min([$core xMax] - 3000, [$box xCenter]))}]
+set y [expr {max([$core yMin] + 1000, min([$core yMax] - 3000, [$box yCenter]))}]
+set loads {}
+foreach iterm [[$scan_port getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend loads $iterm
+  }
+}
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L \
+  -load_pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+  -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+  -buffer_name clkbuf_port_scan_clk -net_name scan_clk_buffered
+set hops 0
+foreach iterm $loads {
+  lassign [[$iterm getInst] getLocation] load_x load_y
+  if {abs($load_x - $x) + abs($load_y - $y) > 55000} {
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L \
+      -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+      -location [list [expr {($x + $load_x) / 2000.0}] [expr {($y + $load_y) / 2000.0}]] \
+      -buffer_name clkbuf_hop_scan_clk_[incr hops]
+  }
+}
+puts "Scan clock port: a buffer beside the port, $hops halfway"
+
 # Timing with the trees
 read_timing flow/orx_cal_flow.sdc
 

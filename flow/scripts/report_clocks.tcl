@@ -123,6 +123,51 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
+# Slew at every input pin on a clock net: tree buffers, clock gates, lockup
+# latches, SRAM clock pins and registers. A net is a clock net when its
+# driver, or the port that drives it, lies on the clock network of the
+# mode. Sign-off's clock slew reads registers' clock pins only.
+if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {
+  error "the timer's time unit is not 1 ps"
+}
+proc sta_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+set slews {}
+foreach net [[ord::get_db_block] getNets] {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [sta::find_pin [sta_name [$iterm getInst]]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {$driver eq "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver [sta::find_pin [$bterm getName]]
+      }
+    }
+  }
+  if {$driver eq "NULL" || ![sta::is_clock $driver]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name [sta_name [$iterm getInst]]/[[$iterm getMTerm] getName]
+    set slew [get_property [get_pins $name] slew_max]
+    if {![string is double -strict $slew]} {
+      error "no slew at $name: '$slew'"
+    }
+    lappend slews [list $name [[[$iterm getInst] getMaster] getName] $slew]
+  }
+}
+if {![llength $slews]} {
+  error "no input pin on a clock net"
+}
+set slews [lsort -real -decreasing -index 2 $slews]
+
 set temporary $report.part
 set out [open $temporary w]
 puts $out "Clock latency of $stage in $mode at $corner, $parasitics, late without derates (ps)"
@@ -160,6 +205,12 @@ dict for {clock order} $ranked {
   foreach entry [lreverse [lrange $order end-4 end]] {
     puts $out [format "%-10s %-8s %9.1f  %s" $clock earliest [lindex $entry 1] [lindex $entry 0]]
   }
+}
+
+puts $out ""
+puts $out "Clock-net input pins: [llength $slews], worst slew [format %.1f [lindex $slews 0 2]] ps"
+foreach entry [lrange $slews 0 9] {
+  puts $out [format "slew %9.1f  %s %s" [lindex $entry 2] [lindex $entry 0] [lindex $entry 1]]
 }
 
 puts $out ""

@@ -1,0 +1,48 @@
+# Bad input for the clock-net slew in flow/scripts/report_clocks.tcl: the
+# tree buffer that drives the latest dsp_clk sink of CHECK_REPORT is swapped
+# for the kit's weakest buffer, written as a copy of CHECK_PLACED to
+# CHECK_FAULTY. The nets stay as they were, so the routed SPEF still fits
+# them. The pins on that buffer's output net are written to CHECK_PINS, one
+# a line, and the slew check must miss at one of them.
+
+read_db $::env(CHECK_PLACED)
+
+set sink ""
+set report [open $::env(CHECK_REPORT)]
+while {[gets $report text] >= 0} {
+  if {[regexp {^dsp_clk\s+latest\s+\S+\s+(\S+)$} $text -> sink]} {
+    break
+  }
+}
+close $report
+if {$sink eq ""} {
+  error "no latest dsp_clk sink in $::env(CHECK_REPORT)"
+}
+
+# Found through the timer, whose names carry no escapes
+set pin [sta::find_pin $sink]
+if {$pin eq "NULL"} {
+  error "$sink is not in $::env(CHECK_PLACED)"
+}
+set net [[sta::sta_to_db_pin $pin] getNet]
+set driver ""
+foreach iterm [$net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set driver [$iterm getInst]
+  }
+}
+if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+  error "$sink is not driven by a tree buffer"
+}
+$driver swapMaster [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+
+set pins [open $::env(CHECK_PINS) w]
+foreach iterm [$net getITerms] {
+  if {[$iterm isInputSignal]} {
+    puts $pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+  }
+}
+close $pins
+
+puts "fault: [$driver getName] is an HB1xp67 ahead of $sink"
+write_db $::env(CHECK_FAULTY)
