@@ -120,7 +120,11 @@ def compare(pair, block, top, arrivals, known, tolerance):
                     continue
                 difference = top[key] - block[key]
                 differences.append(difference)
-                if abs(difference) <= tolerance:
+                # A port with an expected difference is held to it, so that a
+                # difference that should be large cannot pass for being small.
+                held = any(expected_difference(entry, key[0], arrivals) is not None
+                           for entry in known if matches(entry, key[0], group, check, mode, corner))
+                if abs(difference) <= tolerance and not held:
                     continue
                 entries, expected = [], []
                 for entry in known:
