@@ -174,7 +174,7 @@ the farthest was 11.3 ps from it on ``dsp_clk`` (46 port registers),
 10.0 ps on ``orx_clk`` (66), 6.1 ps on ``hclk`` (161) and 27.4 ps on
 ``scan_clk`` in ``shift`` (292), against sign-off's bar of 5% of the period.
 
-.. list-table:: Earliest and latest sink, with the skew between them, run 05 (own clock checks on the final database with its SPEF, late arrival without derates), ps
+.. list-table:: Earliest and latest sink, with the skew between them, run 12 (own clock checks on the final database with its SPEF, late arrival without derates), ps
    :header-rows: 1
 
    * - Clock
@@ -186,44 +186,45 @@ the farthest was 11.3 ps from it on ``dsp_clk`` (46 port registers),
    * - ``dsp_clk``
      - ``func``, ``capture``
      - 4,761
-     - 290.5 to 351.0 (60.6)
-     - 212.2 to 260.4 (48.2)
-     - 169.3 to 211.2 (41.9)
+     - 304.3 to 341.2 (37.0)
+     - 225.0 to 254.7 (29.7)
+     - 180.7 to 206.7 (26.0)
    * - ``orx_clk``
      - ``func``, ``capture``
      - 1,277
-     - 253.0 to 288.5 (35.5)
-     - 187.0 to 209.4 (22.4)
-     - 150.3 to 169.3 (19.0)
+     - 254.0 to 289.1 (35.1)
+     - 188.0 to 211.6 (23.5)
+     - 151.4 to 170.5 (19.1)
    * - ``hclk``
      - ``func``
      - 212
-     - 205.6 to 231.0 (25.3)
-     - 151.9 to 166.7 (14.7)
-     - 120.9 to 132.1 (11.2)
+     - 218.3 to 243.1 (24.9)
+     - 161.8 to 177.6 (15.7)
+     - 129.0 to 141.6 (12.6)
    * - ``scan_clk``
      - ``shift``
      - 6,250
-     - 383.8 to 475.2 (91.3)
-     - 286.8 to 349.7 (62.9)
-     - 232.8 to 281.4 (48.5)
+     - 408.1 to 474.9 (66.8)
+     - 306.8 to 352.5 (45.7)
+     - 247.9 to 285.8 (37.9)
    * - ``scan_clk`` (AHB side)
      - ``capture``
      - 212
-     - 411.7 to 453.2 (41.5)
-     - 307.7 to 330.6 (22.9)
-     - 247.1 to 262.9 (15.8)
+     - 408.1 to 450.0 (41.8)
+     - 306.8 to 328.6 (21.8)
+     - 247.9 to 262.1 (14.2)
 
 The limits are 350 ps of insertion on the fast clocks at SS and 80 ps of
-skew in each domain and mode. Run 05 misses two of them at SS (see Open
-items). ``dsp_clk`` reaches its latest sink after 351.0 ps, and the skew of
-``scan_clk`` in ``shift`` is 91.3 ps. The extreme sinks are all registers
-or lockup latches. The latest ``dsp_clk`` sinks are the equalizer's
-``e0_i`` and ``e0_q`` registers and the earliest are the read data
-registers of ``u_dsp_regs``. In ``shift`` the latest sinks at SS and TT are
-the lockup latches on the ``orx_clk`` root (``scan_lockup_5_3`` first).
-Clock slew at the registers was at most 57.7 ps at TT in run 05, against
-sign-off's 60 ps.
+skew in each domain and mode. Run 12 (release 1.1) meets them: ``dsp_clk``
+reaches its latest sink, ``u_equalizer/coef_active[13]`` behind the
+coefficient clock gate, after 341.2 ps at SS, and the skew of ``scan_clk``
+in ``shift`` is 66.8 ps at SS. In ``shift`` the latest sink at SS is the
+lockup latch ``scan_lockup_5_3`` on the ``orx_clk`` root. Slew at every
+input pin on a clock net (tree buffers, clock gates, lockup latches, SRAM
+clock pins and registers) is at most 56.0 ps at TT in run 12
+(``u_tone_gen/rounded_q[13]``), 67.3 ps at SS and 52.3 ps at FF. Run 05
+(release 1.0) missed two limits at SS: ``dsp_clk`` 351.0 ps and shift
+skew 91.3 ps. The other tables of these notes are still run 05's.
 
 Besides the tree, each functional clock's port buffer drives the flops of
 its clock root: seven on ``dsp_clk``, seven on ``orx_clk`` and two on

@@ -235,7 +235,7 @@ Wire delay is the same at every corner in this kit while cell delay falls 1.6
 to 1.9 times from SS to FF, so a short root is padded with a matched length of
 M5 wire driven by the trunk's own buffer type, not with cells alone.
 
-The trees are built in ``flow/scripts/cts_tree.tcl`` in six steps.
+The trees are built in ``flow/scripts/cts_tree.tcl`` in eight steps.
 
 #. Each root's cells are drawn together just inside its clock port, and its
    clock gates and OR become ICGx4 and OR2x6 in LVT. Left where global
@@ -251,20 +251,39 @@ The trees are built in ``flow/scripts/cts_tree.tcl`` in six steps.
    drives one BUFx16f beside its root, which feeds the root's clock gate and
    the roots' flops. So every port meets a buffer, and the flops sit on a
    short branch of their own.
-#. Each SRAM clock pin gets a BUFx8 beside the pin, hung from the tree buffer
-   whose arrival, with the wire to the SRAM buffer, best matches the median
-   register (``flow/scripts/macro_clocks.tcl``). Only buffers reached from
-   the pin's own net before the tree through buffers alone are candidates, so
-   an SRAM never lands below a clock gate. The capture banks stand 80 to 130
-   um from the nearest leaf, and a long wire's delay grows faster than its
-   length, so each hang is measured and moved over five rounds, and long
-   wires are charged 0.05 ps/um against their estimate.
+#. Loads of a tree buffer more than 85 um from it get a BUFx12f of their
+   own, halfway between the buffer and their middle. On run 10 one BUFx16f
+   drove three leaf buffers 106 to 109 um away, at 59.7 ps of slew at TT
+   after routing.
+#. The ``scan_clk`` port drives a BUFx16f beside it, and a second one
+   halfway to the tree's root buffer, which the tree builder puts at the
+   middle of the sinks, 122 um from the port (73.7 ps of slew there at TT
+   on run 10 while the port drove that wire alone).
+#. Each SRAM clock pin gets a BUFx8 beside the pin, hung from the tree
+   buffer whose arrival, with the wire to the SRAM and the buffers' delay,
+   best matches the median register (``flow/scripts/macro_clocks.tcl``).
+   Only buffers reached from the pin's own net before the tree through
+   buffers alone are candidates, so an SRAM never lands below a clock gate.
+   The capture banks stand 80 to 170 um from the tree nets whose arrival
+   suits them, so the hop has drivers of its own: a chain of BUFx12f, the
+   first beside the tree buffer and each driving at most 90 um, so the
+   tree net sees a short stub and one more input. Up to run 10 the tree net
+   drove the whole hop to a buffer beside the SRAM, which read up to 154 ps
+   of slew at TT after routing; a buffer halfway instead fails at the SRAM
+   pin, which is 25 fF. Each hang is measured and moved over five rounds,
+   and long wires are charged 0.05 ps/um against their estimate.
 #. In shift the three roots see ``scan_clk`` at different times, since the
    port is on the west edge beside ``u_hclk_mux``. Each root's scan branch is
    padded with BUFx4 beside its scan gate until the midpoints of the three
    domains' shift latency ranges agree, which leaves the spread over all of
    them at the widest domain's own. The pad's delay is measured after the
    first round. The functional branches are not touched.
+
+Our clock checks (``make flow-clock-checks``) hold the slew at every input
+pin on a clock net, in each mode (tree buffers, clock gates, lockup
+latches, SRAM clock pins and registers), to the specification's 60 ps at
+TT, and report SS and FF beside it; sign-off's clock slew reads registers'
+clock pins only.
 
 The repair stages (``cts.tcl``, ``grt.tcl``) estimate the parasitics before
 they read the constraints, as sign-off reads its SPEF first, because the

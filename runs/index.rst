@@ -120,3 +120,23 @@ reaches them.
      - 0
      - not read
      - Count gate moves past its delay buffer: latest dsp_clk register 340.4 ps routed at SS (run 09: 344.8), not signed off
+   * - 11
+     - fresh clone of 52cf93c
+     - GDS, views, full sign-off and own checks, ``SIGNOFF FAIL`` (``rebuilt``: run 09's views committed)
+     - +25.8 ps
+     - 0
+     - +9.3 ps
+     - 0
+     - 0
+     - 10,419 um\ :sup:`2`
+     - Count gate on main: dsp_clk 340.2 ps at SS; own checks found that the views' check let a faulty arc's hold pass under 4 ps (fixed in aa29e28)
+   * - 12
+     - fresh clone of 15c2e7a, views fcf0bd4, sign-off at fcf0bd4
+     - GDS, views, full sign-off and own checks, ``SIGNOFF FAIL`` (``slack``: one shift hold path, -0.4 ps at FF)
+     - +23.1 ps
+     - 0
+     - -0.4 ps
+     - 0
+     - 0
+     - 10,445 um\ :sup:`2`
+     - SRAM clock hops with their own BUFx12f chains, scan_clk port buffer, far-load buffer: clock-net input slew 56.0 ps at TT (run 09: 148.5), dsp_clk 341.2 ps at SS; not released

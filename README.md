@@ -10,29 +10,33 @@ memory polynomial that firmware solves. It is built in ASAP7 at 1.0 GHz
 controllers and three modes (`func`, `shift`, `capture`), 16 capture SRAMs
 and 4 accumulation register files.
 
-![Routed block by unit, run 09](runs/img/r09_final.png)
+![Routed block by unit, run 12](runs/img/r12_final.png)
 
-**Main is signed off (run 09): SIGNOFF PASS at `aff93ee`.** On a fresh
-clone of `32242cd` with an empty build folder, make built every stage
-(synthesis through detailed routing, the routed ECO, the GDS and the
-views); with those views committed (`0da661e`) and the stale clock slew
-row taken out of `signoff/pending` (`aff93ee`, no flow input changed),
-`make signoff RECORD=1` gave 29 passing checks, and `frozen`, `antenna`,
-`levels`, `faults` and `record` had nothing to judge. `runs/signoff.csv`
-holds run 09's figures. `make own-checks` passes on that layout at
-`df3cb6d` (run on the run 09 build, 66 minutes), where the views' check
-expects each output's hold difference from the block's own arrivals in
-place of a fixed band. `signoff run
-signoff/orx_cal.toml --release` on the same clone and build, at `9ddf42d`
-(no flow input changed since `32242cd`), with its own output folder, also
-gave SIGNOFF PASS (30 checks pass, 19 minutes), and `make signoff` at
-`6acc862` on that build, with `signoff/pending` gone, passed 30 checks in
-21 minutes. No release has been tagged from run 09.
+**Release 1.1 is not made: run 12 fails sign-off by one shift hold path
+(-0.4 ps at FF).** Run 12 is a fresh clone of `15c2e7a` with an empty
+build folder, every stage by make through the routed ECO, the GDS and the
+views. Its views were committed (`fcf0bd4`) and `make signoff RECORD=1`
+then ran on the same clone and build at that commit, the sign-off command
+and our own checks side by side. No flow input changed after `15c2e7a`.
+Its clock trees meet the new clock-net slew check (56.0 ps at TT, limit
+60), `dsp_clk` insertion is 341.2 ps at SS and shift skew 66.8 ps, but the
+scan path from `scan_in[7]` to `u_tone_gen/u_sine_table/g_port[2].magnitude[1]`
+reads -0.4 ps of hold in `shift` at FF under sign-off's constraints, where
+the routed ECO had repaired hold to 10 ps under the flow constraints. The
+record is `runs/r12_release.rst`; no tag was made, and `v1.0` stays the
+only release. Main's flow is now run 12's.
+
+**Run 09** (main before run 12, fresh clone of `32242cd`, sign-off at
+`aff93ee`) was signed off as well and meets every target; its slew inside
+the `dsp_clk` tree reached 148.5 ps at an SRAM clock buffer, which sign-off's
+clock slew (registers only) does not read. Run 11 (`52cf93c`, run 10's
+count-gate fix on main) failed only `rebuilt` (run 09's views committed)
+and is not signed off.
 
 **Release 1.0** is commit `a620bab`, tagged `v1.0`, signed off on run 05's
 layout (run 06, SIGNOFF PASS from a clean checkout, and the release bars
 passed). Two of our own checks miss on that layout (`dsp_clk` insertion
-351.0 ps and shift skew 91.3 ps at SS); both pass on run 09.
+351.0 ps and shift skew 91.3 ps at SS); both pass on runs 09 and 12.
 
 ## Targets and results
 
@@ -94,11 +98,14 @@ The full pass is
 
 It runs synthesis, the floorplan, scan, placement, clock trees, global
 routing with the clock branch step, detailed routing, the ECO stage with
-the shift pads and the GDS from a clean checkout (2.4 hours in run 09: 45
-minutes of detailed routing and 51 of ECO on twelve threads), writes
-the hand-off views, then runs `signoff run signoff/orx_cal.toml` in full,
-in all three modes at SS, TT and FF, and writes `runs/signoff.csv`. Our own
-checks of the final layout, netlist and views run with `make own-checks`.
+the shift pads and the GDS from a clean checkout, writes the hand-off
+views, and then (`make signoff-checks`) runs `signoff run
+signoff/orx_cal.toml` in full, in all three modes at SS, TT and FF, with
+ten jobs, side by side with `make own-checks` (at most four sessions at a
+time). It fails when either fails, prints the time of each, and keeps the
+own checks' output in `build/logs/own_checks.log`; with `RECORD=1` it
+writes `runs/signoff.csv`. Stage times of run 12 are in its record
+(`runs/r12_release.rst`).
 
 | Target | What it does |
 |---|---|
@@ -108,9 +115,10 @@ checks of the final layout, netlist and views run with `make own-checks`.
 | `make views-check`, `views-fault` | the port slacks that a top reads from the views against the block's own timing, and the damaged views that the check must fail |
 | `make flow-report` | placed timing per mode and corner, and the drop estimate |
 | `make flow-ci` | the CI flow through global placement, with its checks |
-| `make flow-clock-checks`, `flow-cell-checks` | insertion delay and skew in every domain, mode and corner, SLVT share and utilization |
+| `make flow-clock-checks`, `flow-cell-checks` | insertion delay and skew in every domain, mode and corner, slew at every clock-net input pin, SLVT share and utilization |
 | `make netsim` | scan shift, four-state reset and clock controller simulations of the final netlist |
 | `make own-checks` | all of these, with each check's damaged input that it must fail |
+| `make signoff-checks` | the sign-off command and the own checks side by side, on the build as it stands |
 | `make flow-picture PICTURE=runs/img/NAME.png PICTURE_STAGE=6_final` | the layout picture by unit, as committed with the run records |
 
 Build results go to `build/`, which is not committed.
@@ -165,29 +173,43 @@ across a hierarchy does not apply to it.
   HOME on 15 cores (504 s on `9ddf42d` with own checks beside it, 496 s on
   `50706bf` on ten cores beside a flow run), 6 of 6 lanes.
 
+- Clock trees without long hops (run 12): each SRAM clock buffer stands
+  beside its SRAM and reaches its tree net through a chain of BUFx12f of
+  at most 90 um each, `scan_clk` gets a port buffer and one halfway to the
+  tree root, and tree-buffer loads beyond 85 um get a buffer of their own.
+  On run 12's routed layout every clock-net input pin (5,389 in shift)
+  reads at most 56.0 ps at TT (`u_tone_gen/rounded_q[13]`), 67.3 ps at SS
+  (`u_occ_dsp/_20_/A`) and 52.3 ps at FF; run 09 had 148.5 ps at TT.
+  `make flow-clock-checks` holds it to 60 ps at TT, and its fault (the
+  buffer ahead of the latest `dsp_clk` sink swapped for HB1xp67) was seen
+  failing on run 10's layout (264.5 ps).
+- `make signoff` runs our own checks beside the sign-off command and fails
+  when either fails (run 11: own checks 2,488 s beside a 1,484 s sign-off
+  run, niced beside another route).
+- The count gate on main (`2ce3102`): run 11 reads 340.2 ps at SS.
+
 ## What is open
 
-- `dsp_clk` insertion leaves 5.8 ps to the 350 ps limit at SS on run 09
-  (344.2 ps), less than run 03's 10.9 ps. Run 10 (branch `run10`, commit
-  `f26a333`) moves the count gate past its delay buffer, which the clock
-  step had missed by name, and reads 340.4 ps on its detailed route, still
-  1.3 ps short of 339.1 ps; it was built through the views but not signed
-  off, so main keeps run 09's flow.
-- Slew inside the dsp_clk tree. On run 09's routed layout at TT, 9 of 7,301
-  clock-net input pins read more than 60 ps, all buffer or gate inputs that
-  sign-off's clock slew (registers' clock pins) does not count: the SRAM
-  clock buffers `macro_clkbuf_23` (148.5 ps) and `macro_clkbuf_9` (126.1)
-  on `delaynet_2_dsp_clk`, four more SRAM clock buffers on leaf nets (61 to
-  102 ps), the e0 gate's clock pin (87.9 ps) and the `scan_clk` port buffer
-  (73.7 ps). Each SRAM clock buffer hangs from the tree net whose arrival
-  matches the registers', chosen without regard to distance, so the wire
-  to the buffer beside its SRAM can be long (`macro_clkbuf_23` sits about
-  110 um from the driver of its net). The clock step's two gate moves
-  onto `delaynet_2_dsp_clk` make it slower still. A BUFx4 of its own ahead
-  of each moved gate, tried from run 09's global route in a scratch
-  session, left the net's slew as it was (144 ps at `macro_clkbuf_23` at
-  SS) and made the e0 branch 38 ps later, so it was not kept. The slews
-  are inside sign-off's slack.
+- Release 1.1. Run 12 fails sign-off's `slack` by one path: `scan_in[7]`
+  into the scan input of `u_tone_gen/u_sine_table/g_port[2].magnitude[1]`,
+  -0.4 ps of hold in `shift` at FF (every other mode and corner meets hold
+  and setup: func +23.5 ps setup at SS and +9.9 ps hold at FF). The routed
+  ECO repaired hold to 10 ps under the flow constraints, so the flow's
+  budget for this input and sign-off's differ by more than 10 ps here; the
+  `scan_clk` tree now starts about 36 ps later at the port (port buffer and
+  the buffer halfway to the root), which moves the shift input budgets.
+  Not yet found why the two constraint sets part; the next step is an ECO
+  hold pass under sign-off's own shift constraints, then one clean run and
+  the release.
+- `dsp_clk` insertion margin: 341.2 ps at SS on run 12 (8.8 ps to the
+  limit; run 09 344.2, run 11 340.2), short of the 10 ps aim. With the
+  SRAM hops off the tree nets no gate branch comes late and the clock step
+  moves none; the latest sink is now `u_equalizer/coef_active[13]`, behind
+  the coefficient gate, whose branch the clock step padded with a BUFx4
+  because on the global route it came 12 to 23 ps before the ungated
+  flops (312.5 to 323.6 against 335.2 to 358.4 ps). After routing the
+  padded branch is the latest. A pad that aims at the middle of the
+  ungated range rather than anywhere inside it is the next change.
 - The routed ECO routes every signal net again whenever it adds a cell (51
   minutes in run 09). Routing only the touched nets left 504 spacing
   violations and a DRT-1231 stop in untouched areas (run 08); why is not
@@ -203,5 +225,9 @@ across a hierarchy does not apply to it.
   (77,702 cells against about 50,000).
 - The SRAM and register-file models are abstract and typical-only, so the
   power, drop and macro timing figures that rest on them are estimates.
-- No release has been tagged from run 09 (the release bars pass on it);
-  release 1.0 stays the tagged release.
+- No release has been tagged from run 09 or run 12; release 1.0 stays the
+  tagged release.
+- The views' check let a port with an expected hold difference pass when
+  its difference was under 4 ps (run 11, where the faulty arc slipped
+  through the hold row); since `aa29e28` such a port is held to its
+  expectation. The own checks of run 12 are in its record.
