@@ -40,7 +40,7 @@ passed). Two of our own checks miss on that layout (`dsp_clk` insertion
 
 ## Targets and results
 
-| Target | Limit | Release 1.0 (run 05: layout of `49f2617` with the ECO stage of `95d2aba`, sign-off at `9ab84f8`; run 06 of `a620bab` gave the same) | Main (run 09: fresh clone of `32242cd`, views `0da661e`, sign-off at `aff93ee`) | Source |
+| Target | Limit | Release 1.0 (run 05: layout of `49f2617` with the ECO stage of `95d2aba`, sign-off at `9ab84f8`; run 06 of `a620bab` gave the same) | Run 09 (fresh clone of `32242cd`, views `0da661e`, sign-off at `aff93ee`; main's flow before `15c2e7a`; run 12's figures are in its record) | Source |
 |---|---|---|---|---|
 | Equalizer capacity | at least 491.52 MSps | 500 MSps (`bench_eq_msps`) | 500 MSps | bench run `capacity` |
 | Equalizer latency, FIFO read register to output register | at most 15 cycles | 13 cycles | 13 cycles (RTL unchanged, not rerun) | equalizer unit bench |
@@ -144,7 +144,7 @@ across a hierarchy does not apply to it.
   routing with the clock branch step, detailed routing, the routed ECO
   stage with its shift pad, fill, the final database, netlist and SPEF,
   and the GDS (run 09).
-- Every sign-off check on main (run 09 at `aff93ee`: `SIGNOFF PASS`, with
+- Every sign-off check on run 09's layout (at `aff93ee`: `SIGNOFF PASS`, with
   `lock` comparing the locked limits) and on release 1.0 (runs 05 and 06).
   `antenna` has nothing to judge, since the kit has no antenna rules, nor
   do `frozen`, `levels`, `faults`, and `record` on its first recording.
@@ -169,7 +169,8 @@ across a hierarchy does not apply to it.
   SS on run 09, the two misses of release 1.0), SLVT share and utilization,
   the scan trace and shift, the four-state reset and the clock controller
   simulations of the final netlist.
-- CI within 20 minutes: 488 s on a fresh clone of `cde3367` with an empty
+- CI within 20 minutes: 569 s on a fresh clone of `15c2e7a` with an empty HOME
+  at nice 10 beside a sign-off run; 488 s on a fresh clone of `cde3367` with an empty
   HOME on 15 cores (504 s on `9ddf42d` with own checks beside it, 496 s on
   `50706bf` on ten cores beside a flow run), 6 of 6 lanes.
 
