@@ -214,8 +214,9 @@ because on the global route it came before the ungated flops (312.5 to
 323.6 against 335.2 to 358.4 ps). After routing the padded branch is the
 latest one.
 
-The clock and cell checks, the netlist simulations with their faults and
-the clock faults had passed when this record was written (among them the
-new slew fault: ``flow-clock-fault: ... the clock-net slew caught the weak
-leaf buffer``); the views'
-port-slack check was still running, so its verdict is not part of it.
+Our own checks passed whole, the views' port-slack check and its faults
+included (with ``aa29e28``'s stricter hold rule)::
+
+    check_port_slack: PASS, 6 mode and corner pairs within 4.0 ps or a known difference
+    flow-clock-fault: insertion delay and skew caught the slow leaf, the clock-net slew caught the weak leaf buffer, and the checker refused a cut and a missing report
+    signoff: sign-off command exit 1 in 952 s; own checks exit 0 in 1242 s

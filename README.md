@@ -231,4 +231,5 @@ across a hierarchy does not apply to it.
 - The views' check let a port with an expected hold difference pass when
   its difference was under 4 ps (run 11, where the faulty arc slipped
   through the hold row); since `aa29e28` such a port is held to its
-  expectation. The own checks of run 12 are in its record.
+  expectation. On run 12 the own checks pass whole (1,242 s beside a
+  952 s sign-off run).
