@@ -51,6 +51,7 @@ passed). Two of our own checks miss on that layout (`dsp_clk` insertion
 | Setup uncertainty 30 / 60 / 120 / 300 ps, hold 8 ps | as given | in every mode's constraints | as release | sign-off `sdc` |
 | Insertion delay, fast clocks | at most 350 ps | `dsp_clk` 351.0 ps at SS (miss), 260.4 TT, 211.2 FF; `orx_clk` 288.5 / 209.4 / 169.3 ps | `dsp_clk` 344.2 ps at SS, 260.3 TT, 216.3 FF; `orx_clk` 289.4 / 211.2 / 170.2 ps | `make flow-clock-checks` |
 | Skew, every domain and mode | at most 80 ps | func and capture 60.6 ps at most; shift 91.3 ps at SS (miss), 62.9 TT, 48.5 FF | func and capture 57.7 ps at most; shift 69.3 ps at SS, 45.2 TT, 46.0 FF | `make flow-clock-checks` |
+| Clock-net input slew (tree buffers, gates, latches, SRAM clock pins, registers) | at most 60 ps (TT), the specification's clock slew | not measured | 148.5 ps at `macro_clkbuf_23` (scratch session on run 09's layout); run 12 (`15c2e7a`, checks at `fcf0bd4`): 56.0 ps at TT, 67.3 SS, 52.3 FF | `make flow-clock-checks` |
 | Clock slew | at most 60 ps (TT) | 57.7 ps | 56.85 ps at `u_tone_gen/rounded_q[13]` | sign-off `clocks` |
 | SLVT share of cells | at most 32% | 27.34% by count (25.93% by area) | 27.32% by count (25.92% by area) | `make flow-cell-checks` |
 | Static IR drop per rail | at most 3% | 2.57% VDD (18.0 mV), 2.37% VSS (16.6 mV), at 134.98 mW | 2.57% VDD (18.0 mV), 2.37% VSS (16.6 mV), at 134.98 mW | sign-off `ir` |
@@ -191,7 +192,8 @@ across a hierarchy does not apply to it.
 
 ## What is open
 
-- Release 1.1. Run 12 fails sign-off's `slack` by one path: `scan_in[7]`
+- Release 1.1 (row `orx_cal:slack:hold/shift/FF` in `signoff/pending`).
+  Run 12 fails sign-off's `slack` by one path: `scan_in[7]`
   into the scan input of `u_tone_gen/u_sine_table/g_port[2].magnitude[1]`,
   -0.4 ps of hold in `shift` at FF (every other mode and corner meets hold
   and setup: func +23.5 ps setup at SS and +9.9 ps hold at FF). The routed
