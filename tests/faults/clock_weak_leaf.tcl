@@ -7,23 +7,7 @@
 
 read_db $::env(CHECK_PLACED)
 
-set sink ""
-set report [open $::env(CHECK_REPORT)]
-while {[gets $report text] >= 0} {
-  if {[regexp {^dsp_clk\s+latest\s+\S+\s+(\S+)$} $text -> sink]} {
-    break
-  }
-}
-close $report
-if {$sink eq ""} {
-  error "no latest dsp_clk sink in $::env(CHECK_REPORT)"
-}
-
-# Found through the timer, whose names carry no escapes
-set pin [sta::find_pin $sink]
-if {$pin eq "NULL"} {
-  error "$sink is not in $::env(CHECK_PLACED)"
-}
+source tests/faults/latest_sink.tcl
 set net [[sta::sta_to_db_pin $pin] getNet]
 set driver ""
 foreach iterm [$net getITerms] {
