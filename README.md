@@ -170,7 +170,8 @@ across a hierarchy does not apply to it.
   SS on run 09, the two misses of release 1.0), SLVT share and utilization,
   the scan trace and shift, the four-state reset and the clock controller
   simulations of the final netlist.
-- CI within 20 minutes: 569 s on a fresh clone of `15c2e7a` with an empty HOME
+- CI within 20 minutes: 588 s on a fresh clone of `c4225d4` with an empty HOME
+  (pending row in place); 569 s on a fresh clone of `15c2e7a` with an empty HOME
   at nice 10 beside a sign-off run; 488 s on a fresh clone of `cde3367` with an empty
   HOME on 15 cores (504 s on `9ddf42d` with own checks beside it, 496 s on
   `50706bf` on ten cores beside a flow run), 6 of 6 lanes.
