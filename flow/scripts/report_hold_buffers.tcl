@@ -31,7 +31,9 @@ proc buffer_endpoints {net} {
 set counts {scan 0 sram 0 functional 0}
 set total 0
 foreach inst [$block getInsts] {
-  if {![regexp {^hold\d+$} [$inst getName]]} {
+  # Repair names a buffer inside a module with the module's path first
+  # (u_basis_acc/u_basis_gen/hold10511).
+  if {![regexp {(^|/)hold\d+$} [$inst getName]]} {
     continue
   }
   incr total
