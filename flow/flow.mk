@@ -117,7 +117,7 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_clocks.odb $(FLOW_DIR)/script
 	$(call flow_stage,drt,5_2_route)
 
 # Hold misses that routing leaves get delay cells on the routed database,
-# and only their nets are routed again; with none, the database passes
+# and every signal net is routed again (eco.tcl); with none, the database passes
 # unchanged. Same thread count as detailed routing.
 $(FLOW_RESULTS)/5_3_eco.odb: private FLOW_THREADS := 12
 $(FLOW_RESULTS)/5_2_route.spef: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_DIR)/scripts/eco_extract.tcl
@@ -127,9 +127,20 @@ $(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_r
 		$(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/shift_pads.tcl $(FLOW_CLOCK_SCRIPTS)
 	$(call flow_stage,eco,5_3_eco)
 
-flow-eco: $(FLOW_RESULTS)/5_3_eco.odb
+# Second round: hold on the first round's routed and extracted database;
+# with every endpoint at 2 ps or more, the database passes unchanged
+# (eco2.tcl says why a round of its own).
+$(FLOW_RESULTS)/5_4_eco.odb: private FLOW_THREADS := 12
+$(FLOW_RESULTS)/5_3_eco.spef: $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_DIR)/scripts/eco2_extract.tcl
+	$(call flow_stage,eco2_extract,5_3_extract)
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_DIR)/scripts/final.tcl
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_RESULTS)/5_3_eco.spef $(FLOW_SDC) $(FLOW_CONSTRAINTS) \
+		$(FLOW_DIR)/scripts/eco2.tcl $(FLOW_DIR)/scripts/common.tcl
+	$(call flow_stage,eco2,5_4_eco)
+
+flow-eco: $(FLOW_RESULTS)/5_4_eco.odb
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_DIR)/scripts/final.tcl
 	$(call flow_stage,final,6_final)
 
 # The kit's stream-out merges the cells' layouts into the DEF; the macros

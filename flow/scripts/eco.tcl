@@ -8,14 +8,14 @@ set block [ord::get_db_block]
 # Extracted parasitics, written by eco_extract.tcl. They are read before the
 # constraints, as sign-off reads them, so that the port budgets count from
 # the registers' routed mean arrival. They are read once for each corner:
-# read without -corner in this two-corner session, SS (the first corner)
-# matched sign-off but FF did not: on run 12's routed layout FF read the
-# registers' clock arrivals up to 8.5 ps early and an SI pin's hold time
-# 5.7 ps short (how the timer shares one read between corners was not
-# traced), so this stage repaired hold to 10 ps where sign-off, one corner
-# a session, read -0.4 ps (scan_in[7] in shift).
-# With -corner for each, that endpoint's FF clock arrival and hold time
-# equalled sign-off's own session, and its slack came within 0.03 ps.
+# read once without -corner in this two-corner session, FF read a scan
+# register's clock arrival 8.5 ps early on run 12's routed layout, and its
+# port budget's reference register about as much, so that the one endpoint
+# examined (scan_in[7] in shift) moved by only 0.2 ps; how the timer
+# shares one read between corners was not traced. With -corner for each,
+# that endpoint's FF clock arrival and hold time equal sign-off's own
+# session. Its miss came from the estimate of the new cells' nets
+# (eco2.tcl).
 foreach corner {ss ff} {
   read_spef -corner $corner $results_dir/5_2_route.spef
 }

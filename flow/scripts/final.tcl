@@ -1,7 +1,7 @@
 # Final database, DEF, netlist and parasitics
 source flow/scripts/common.tcl
 read_views
-read_stage 5_3_eco
+read_stage 5_4_eco
 
 # Database and DEF first: extraction drops the router's patches.
 write_stage 6_final
