@@ -140,3 +140,13 @@ reaches them.
      - 0
      - 10,445 um\ :sup:`2`
      - SRAM clock hops with their own BUFx12f chains, scan_clk port buffer, far-load buffer: clock-net input slew 56.0 ps at TT (run 09: 148.5), dsp_clk 341.2 ps at SS; not released
+   * - 13
+     - fresh clone of e2e251b, ECO rounds of afd309e, views 70d7079, sign-off at ffa8ebb
+     - GDS, views, full sign-off and own checks, ``SIGNOFF PASS``
+     - +21.6 ps
+     - 0
+     - +10.2 ps
+     - 0
+     - 0
+     - 10,444 um\ :sup:`2`
+     - Release 1.1: ECO reads the SPEF for each corner, second ECO round on the first round's extraction; dsp_clk 342.9 ps at SS, clock-net input slew 55.9 ps at TT
