@@ -8,12 +8,13 @@ south edge, and the AHB fabric and the tester reach it on the west edge. The
 two copies are the same layout with the same views, and nothing passes
 between them, so everything below holds for either one.
 
-The figures here come from run 05, the closing run. Its layout was built by
-make from a clean checkout, and sign-off passed on it (``SIGNOFF PASS``, 29
-checks pass, and five have nothing to judge). Our own clock and cell checks,
-the scan shift simulation of the final netlist and the views check were run
-on its final database one by one. Two of our own clock checks still miss at
-SS (see Open items).
+The clock latencies and skews, power and supply drop here come from run 13,
+the run of release 1.1. Its layout was built by make from a clean checkout,
+and ``make signoff RECORD=1`` passed on it (``SIGNOFF PASS``, 29 checks
+pass, and five have nothing to judge) with our own clock and cell checks,
+the netlist simulations and the views check passing beside it. The pin
+table, port slacks and scan chains are still run 05's (release 1.0), whose
+floorplan and pins release 1.1 keeps; each table says which run it is.
 
 Outline and pins
 ----------------
@@ -134,7 +135,7 @@ clock to its interface registers at the block's port arrival plus the
 latency below. Any difference between the two comes out of the port budget,
 as setup on one side and hold on the other.
 
-.. list-table:: Mean clock arrival at the registers, run 05 (sign-off's clocks check, midway between early and late arrival), ps
+.. list-table:: Mean clock arrival at the registers, run 13 (sign-off's clocks check, midway between early and late arrival), ps
    :header-rows: 1
 
    * - Clock
@@ -144,37 +145,37 @@ as setup on one side and hold on the other.
      - FF
    * - ``dsp_clk``
      - ``func``, ``capture``
-     - 312.3
-     - 232.6
-     - 188.2
+     - 314.7
+     - 235.0
+     - 190.3
    * - ``orx_clk``
      - ``func``, ``capture``
-     - 256.6
-     - 190.2
-     - 153.3
+     - 257.7
+     - 191.1
+     - 154.1
    * - ``hclk``
      - ``func``
-     - 204.9
-     - 151.0
-     - 121.2
+     - 217.8
+     - 160.9
+     - 129.3
    * - ``scan_clk``
      - ``shift``
-     - 410.5
-     - 310.1
-     - 253.4
+     - 419.8
+     - 318.2
+     - 260.7
    * - ``scan_clk`` (AHB side)
      - ``capture``
-     - 411.3
-     - 306.8
-     - 247.4
+     - 407.0
+     - 305.3
+     - 247.8
 
-In ``capture`` the fast clocks arrive within 0.2 ps of their ``func``
-figures. The registers on port paths stay close to the mean. In run 05 at SS
-the farthest was 11.3 ps from it on ``dsp_clk`` (46 port registers),
-10.0 ps on ``orx_clk`` (66), 6.1 ps on ``hclk`` (161) and 27.4 ps on
+In ``capture`` the fast clocks arrive within 0.21 ps of their ``func``
+figures. The registers on port paths stay close to the mean. In run 13 at SS
+the farthest was 8.1 ps from it on ``dsp_clk`` (46 port registers),
+10.3 ps on ``orx_clk`` (66), 7.9 ps on ``hclk`` (161) and 19.4 ps on
 ``scan_clk`` in ``shift`` (292), against sign-off's bar of 5% of the period.
 
-.. list-table:: Earliest and latest sink, with the skew between them, run 12 (own clock checks on the final database with its SPEF, late arrival without derates), ps
+.. list-table:: Earliest and latest sink, with the skew between them, run 13 (own clock checks on the final database with its SPEF, late arrival without derates), ps
    :header-rows: 1
 
    * - Clock
@@ -186,49 +187,51 @@ the farthest was 11.3 ps from it on ``dsp_clk`` (46 port registers),
    * - ``dsp_clk``
      - ``func``, ``capture``
      - 4,761
-     - 304.3 to 341.2 (37.0)
-     - 225.0 to 254.7 (29.7)
-     - 180.7 to 206.7 (26.0)
+     - 304.7 to 342.9 (38.2)
+     - 225.5 to 256.4 (31.0)
+     - 181.1 to 208.5 (27.3)
    * - ``orx_clk``
      - ``func``, ``capture``
      - 1,277
-     - 254.0 to 289.1 (35.1)
-     - 188.0 to 211.6 (23.5)
-     - 151.4 to 170.5 (19.1)
+     - 253.2 to 288.7 (35.5)
+     - 187.2 to 209.8 (22.7)
+     - 150.5 to 169.6 (19.1)
    * - ``hclk``
      - ``func``
      - 212
-     - 218.3 to 243.1 (24.9)
-     - 161.8 to 177.6 (15.7)
-     - 129.0 to 141.6 (12.6)
+     - 218.2 to 243.3 (25.1)
+     - 161.6 to 177.6 (15.9)
+     - 128.8 to 141.5 (12.7)
    * - ``scan_clk``
      - ``shift``
      - 6,250
-     - 408.1 to 474.9 (66.8)
-     - 306.8 to 352.5 (45.7)
-     - 247.9 to 285.8 (37.9)
+     - 407.8 to 474.0 (66.2)
+     - 306.5 to 350.1 (43.6)
+     - 247.6 to 283.1 (35.5)
    * - ``scan_clk`` (AHB side)
      - ``capture``
      - 212
-     - 408.1 to 450.0 (41.8)
-     - 306.8 to 328.6 (21.8)
-     - 247.9 to 262.1 (14.2)
+     - 407.8 to 449.9 (42.1)
+     - 306.5 to 328.5 (22.0)
+     - 247.6 to 261.9 (14.3)
 
 The limits are 350 ps of insertion on the fast clocks at SS and 80 ps of
-skew in each domain and mode. Run 12 (release 1.1) meets them: ``dsp_clk``
+skew in each domain and mode. Run 13 (release 1.1) meets them: ``dsp_clk``
 reaches its latest sink, ``u_equalizer/coef_active[13]`` behind the
-coefficient clock gate, after 341.2 ps at SS, and the skew of ``scan_clk``
-in ``shift`` is 66.8 ps at SS. In ``shift`` the latest sink at SS is the
-lockup latch ``scan_lockup_5_3`` on the ``orx_clk`` root. Slew at every
-input pin on a clock net (tree buffers, clock gates, lockup latches, SRAM
-clock pins and registers) is at most 56.0 ps at TT in run 12
-(``u_tone_gen/rounded_q[13]``), 67.3 ps at SS and 52.3 ps at FF. Run 05
-(release 1.0) missed two limits at SS: ``dsp_clk`` 351.0 ps and shift
-skew 91.3 ps. The other tables of these notes are still run 05's.
+coefficient clock gate, after 342.9 ps at SS, 7.1 ps inside the limit, and
+the skew of ``scan_clk`` in ``shift`` is 66.2 ps at SS. In ``shift`` the
+latest sink at SS is the lockup latch ``scan_lockup_5_3`` on the
+``orx_clk`` root. Slew at every input pin on a clock net (tree buffers,
+clock gates, lockup latches, SRAM clock pins and registers) is at most
+55.9 ps at TT in run 13 (``u_tone_gen/rounded_q[13]``), 67.6 ps at SS and
+52.1 ps at FF. Run 05 (release 1.0) missed two limits at SS: ``dsp_clk``
+351.0 ps and shift skew 91.3 ps. A top that adds its own variation on the
+``dsp_clk`` port has those 7.1 ps at SS.
 
 Besides the tree, each functional clock's port buffer drives the flops of
 its clock root: seven on ``dsp_clk``, seven on ``orx_clk`` and two on
-``hclk``, 25 to 27 ps from the pin at SS in run 05. These flops run on the
+``hclk``, 25 to 27 ps from the pin at SS in run 05 (27.0 ps on ``dsp_clk``
+in run 13). These flops run on the
 raw clock in all modes and are not in the scan chains.
 
 Resets
@@ -457,13 +460,13 @@ The block has one supply, VDD and VSS, at 0.7 V typical (0.63 V at SS).
 Sign-off measures power at TT on the final netlist with its parasitics, in
 ``func``, with the activity of the testbench's workload run (14.3 us).
 
-.. list-table:: Power on the workload, run 05 (sign-off's power check, TT), mW
+.. list-table:: Power on the workload, run 13 (sign-off's power check, TT), mW
    :header-rows: 1
 
    * - Part
      - Power
    * - Clock network
-     - 3.4
+     - 3.8
    * - Registers
      - 6.3
    * - Logic
@@ -473,11 +476,11 @@ Sign-off measures power at TT on the final netlist with its parasitics, in
    * - SRAMs, from the specification's figures (16 x 2.0 and 4 x 3.0)
      - 44.0
    * - Total
-     - 135.0
+     - 135.3
 
 Sign-off adds the specification's SRAM figures to what the timer finds, and
 both SRAM parts are estimates (see SRAM models). The total is 193 mA at
-0.7 V for each instance, or 270 mW for the two. The activity comes from a
+0.7 V for each instance, or 271 mW for the two. The activity comes from a
 simulation without cell delays, so glitch power is left out.
 
 The grid is fed at points that stand for the chip's bumps. We take 16 um
@@ -490,7 +493,7 @@ M9 straps at least this densely, or the drop has to be computed again with
 the top's connections. ``make flow-feed`` writes the points, and they are
 committed as ``signoff/orx_cal.feed.toml``.
 
-.. list-table:: Static drop inside the block, run 05 (sign-off's ir check, TT, at 135.0 mW)
+.. list-table:: Static drop inside the block, run 13 (sign-off's ir check, TT, at 135.3 mW)
    :header-rows: 1
 
    * - Rail
@@ -505,7 +508,7 @@ committed as ``signoff/orx_cal.feed.toml``.
 
 The limit is 3% a rail. Sign-off holds the supplies ideal at the feed
 points, so the drop of the SoC grid and bumps up to those points adds to the
-block's drop. With run 05's figures, the SoC grid may drop at most the
+block's drop. With run 13's figures, the SoC grid may drop at most the
 chip's budget less 2.57% at the feed points over the block.
 
 SRAM models
@@ -647,26 +650,26 @@ these amounts, so it should keep them as margin there.
 Open items
 ----------
 
-Run 05 passes sign-off, and the misses of run 03 that concerned the top are
-closed in it: the SRAM clocks below gated nets, setup and hold, the
-unbuffered clock pins and the missing views. Two of our own clock checks
-still miss at SS, and both stay listed in ``signoff/pending``.
+Release 1.1 (run 13) passes sign-off and our own checks, and meets the two
+clock limits that release 1.0 (run 05) missed: ``dsp_clk`` insertion
+(351.0 ps at SS in run 05, 342.9 ps in run 13) and shift skew (91.3 ps at
+SS in run 05, 66.2 ps in run 13). Hold in ``shift`` is +10.2 ps at FF.
 
-.. list-table:: Open items of run 05 that concern the top
+.. list-table:: Open items that concern the top
    :header-rows: 1
 
    * - Item
-     - Run 05
+     - Release 1.1 (run 13)
      - State
-   * - ``dsp_clk`` insertion
-     - 351.0 ps at SS against 350 ps, at ``u_equalizer/e0_i[11]`` in
-       ``func`` and ``capture``, because the clock port buffer added a stage
-     - open. The mean arrival above includes it.
-   * - Shift skew
-     - 91.3 ps at SS against 80 ps, between ``scan_lockup_5_3`` and
-       ``u_dsp_regs/register_rdata[15]``
-     - open. Hold in ``shift`` is met at every corner (+3.8 ps at worst),
-       and the shift simulation passes.
+   * - ``dsp_clk`` insertion margin
+     - 342.9 ps at SS against 350 ps, at ``u_equalizer/coef_active[13]``
+       behind the coefficient clock gate, 7.1 ps inside the limit
+     - open: the aim of 10 ps for the top's own variation on the port is
+       not met
+   * - Port slacks through the views and the pin table
+     - the tables above are run 05's; run 13's views check passes in all
+       six mode and corner pairs, within 4 ps or a known difference
+     - the run 13 figures of each class are not written here
    * - Tester protocol
      - the protocol's margins have not been checked against the routed
        clock trees

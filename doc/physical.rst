@@ -324,7 +324,20 @@ the routed layout disagree (run 07 tried both by hand, run 08 in make):
    its guides, since routing only the pads' nets left 504 spacing
    violations and a DRT-1231 stop in untouched areas (run 08). With no pad
    and no hold miss, the database passes unchanged. The cause of those
-   violations is not known, so the full route is a workaround.
+   violations is not known, so the full route is a workaround. The
+   extracted SPEF is read for each corner (``-corner``): read once in this
+   two-corner session, FF read a register's clock arrival 8.5 ps early on
+   run 12.
+#. A second ECO round (``flow/scripts/eco2.tcl``) extracts the first
+   round's routed database and times hold under the flow constraints at SS
+   and FF. The first round times its new delay cells' nets from placement
+   estimates, which stood 16 ps from the route on run 12's ``scan_in[7]``
+   path (sign-off then read -0.37 ps). With every endpoint at 2 ps or more
+   the database passes unchanged (``5_4_eco``); otherwise the round repairs
+   hold to 10 ps and routes every signal net again, as the first does. In
+   run 13 it found ``scan_in[7]`` at +0.61 ps, added 11 delay cells, and
+   sign-off read +10.2 ps of hold at FF in every mode. Nothing measures the
+   second round's own route but sign-off.
 
 Constraints
 -----------
@@ -416,7 +429,8 @@ Flow and checks
        (``5_1_clocks``)
    * - ``flow-route``, ``flow-eco``, ``flow-final``
      - detailed routing and fill; extraction, shift pads and hold delay
-       cells on the routed database (``5_3_eco``); then the final
+       cells on the routed database (``5_3_eco``), a second hold round on
+       that round's extraction (``5_4_eco``); then the final
        database, DEF, netlist, SPEF and GDS
    * - ``flow-feed``
      - the feed points for the drop check, committed as

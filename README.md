@@ -10,60 +10,53 @@ memory polynomial that firmware solves. It is built in ASAP7 at 1.0 GHz
 controllers and three modes (`func`, `shift`, `capture`), 16 capture SRAMs
 and 4 accumulation register files.
 
-![Routed block by unit, run 12](runs/img/r12_final.png)
+![Routed block by unit, run 13 (release 1.1)](runs/img/r13_final.png)
 
-**Release 1.1 is not made: run 12 fails sign-off by one shift hold path
-(-0.4 ps at FF).** Run 12 is a fresh clone of `15c2e7a` with an empty
-build folder, every stage by make through the routed ECO, the GDS and the
-views. Its views were committed (`fcf0bd4`) and `make signoff RECORD=1`
-then ran on the same clone and build at that commit, the sign-off command
-and our own checks side by side. No flow input changed after `15c2e7a`.
-Its clock trees meet the new clock-net slew check (56.0 ps at TT, limit
-60), `dsp_clk` insertion is 341.2 ps at SS and shift skew 66.8 ps, but the
-scan path from `scan_in[7]` to `u_tone_gen/u_sine_table/g_port[2].magnitude[1]`
-reads -0.4 ps of hold in `shift` at FF under sign-off's constraints, where
-the routed ECO had repaired hold to 10 ps under the flow constraints. The
-record is `runs/r12_release.rst`; no tag was made, and `v1.0` stays the
-only release. Main's flow is now run 12's.
-
-**Run 09** (main before run 12, fresh clone of `32242cd`, sign-off at
-`aff93ee`) was signed off as well and meets every target; its slew inside
-the `dsp_clk` tree reached 148.5 ps at an SRAM clock buffer, which sign-off's
-clock slew (registers only) does not read. Run 11 (`52cf93c`, run 10's
-count-gate fix on main) failed only `rebuilt` (run 09's views committed)
-and is not signed off.
+**Release 1.1** is the commit tagged `v1.1`, signed off on run 13's layout.
+Run 13 is a fresh clone of `e2e251b` with an empty build folder; the ECO
+stages of `afd309e` were pulled before its first ECO round began (no
+earlier stage's input changed), its views were committed (`70d7079`), and
+`make signoff RECORD=1` at `ffa8ebb`, on the same clone and build, gave
+`SIGNOFF PASS` (29 passed; `frozen`, `antenna`, `levels`, `faults` and
+`record` not applicable) with our own checks passing beside it. It meets
+every target of the specification and the clock-net slew target. The
+release bars (`signoff run --release`) are recorded in
+`runs/r13_release.rst`. Run 12 (`15c2e7a`) had missed one shift hold path
+by 0.4 ps at FF; the routed ECO now has a second round on the first
+round's own extraction, since the first round's estimate of its new cells'
+nets stood 16 ps from the route on that path.
 
 **Release 1.0** is commit `a620bab`, tagged `v1.0`, signed off on run 05's
 layout (run 06, SIGNOFF PASS from a clean checkout, and the release bars
 passed). Two of our own checks miss on that layout (`dsp_clk` insertion
-351.0 ps and shift skew 91.3 ps at SS); both pass on runs 09 and 12.
+351.0 ps and shift skew 91.3 ps at SS); both pass on release 1.1.
 
 ## Targets and results
 
-| Target | Limit | Release 1.0 (run 05: layout of `49f2617` with the ECO stage of `95d2aba`, sign-off at `9ab84f8`; run 06 of `a620bab` gave the same) | Run 09 (fresh clone of `32242cd`, views `0da661e`, sign-off at `aff93ee`; main's flow before `15c2e7a`; run 12's figures are in its record) | Source |
+| Target | Limit | Release 1.0 (run 05: layout of `49f2617` with the ECO stage of `95d2aba`, sign-off at `9ab84f8`; run 06 of `a620bab` gave the same) | Release 1.1 (run 13: fresh clone of `e2e251b` with the ECO stages of `afd309e`, views `70d7079`, sign-off at `ffa8ebb`) | Source |
 |---|---|---|---|---|
 | Equalizer capacity | at least 491.52 MSps | 500 MSps (`bench_eq_msps`) | 500 MSps | bench run `capacity` |
-| Equalizer latency, FIFO read register to output register | at most 15 cycles | 13 cycles | 13 cycles (RTL unchanged, not rerun) | equalizer unit bench |
-| Placed cells | about 50,000 (estimate) | 77,702 synthesized at `TAPS` = 2; 81,476 after routing, without fill | 77,702 synthesized; 81,558 after routing, without fill | sign-off `size`, `flow-cell-checks` |
+| Equalizer latency, FIFO read register to output register | at most 15 cycles | 13 cycles | 13 cycles (RTL unchanged since release 1.0; the unit bench passes in CI) | equalizer unit bench |
+| Placed cells | about 50,000 (estimate) | 77,702 synthesized at `TAPS` = 2; 81,476 after routing, without fill | 77,702 synthesized; 81,823 after routing, without fill | sign-off `size`, `flow-cell-checks` |
 | Die | at most 38,400 um2 | 38,390 um2 (223.56 x 171.72 um, notch 77.76 x 69.12 um) | 38,390 um2 | sign-off `goals` |
-| Setup, all modes and corners | 0 ps | +25.5 ps (func and capture, SS); TNS 0 | +15.1 ps (func and capture, SS); TNS 0 | sign-off `slack` |
-| Hold, all modes and corners | 0 ps | +3.8 ps (shift, FF); +8.7 ps capture, +8.9 ps func | +7.5 ps (shift and capture, FF); +7.7 ps func | sign-off `slack` |
-| Setup uncertainty 30 / 60 / 120 / 300 ps, hold 8 ps | as given | in every mode's constraints | as release | sign-off `sdc` |
-| Insertion delay, fast clocks | at most 350 ps | `dsp_clk` 351.0 ps at SS (miss), 260.4 TT, 211.2 FF; `orx_clk` 288.5 / 209.4 / 169.3 ps | `dsp_clk` 344.2 ps at SS, 260.3 TT, 216.3 FF; `orx_clk` 289.4 / 211.2 / 170.2 ps | `make flow-clock-checks` |
-| Skew, every domain and mode | at most 80 ps | func and capture 60.6 ps at most; shift 91.3 ps at SS (miss), 62.9 TT, 48.5 FF | func and capture 57.7 ps at most; shift 69.3 ps at SS, 45.2 TT, 46.0 FF | `make flow-clock-checks` |
-| Clock-net input slew (tree buffers, gates, latches, SRAM clock pins, registers) | at most 60 ps (TT), the specification's clock slew | not measured | 148.5 ps at `macro_clkbuf_23` (scratch session on run 09's layout); run 12 (`15c2e7a`, checks at `fcf0bd4`): 56.0 ps at TT, 67.3 SS, 52.3 FF | `make flow-clock-checks` |
-| Clock slew | at most 60 ps (TT) | 57.7 ps | 56.85 ps at `u_tone_gen/rounded_q[13]` | sign-off `clocks` |
-| SLVT share of cells | at most 32% | 27.34% by count (25.93% by area) | 27.32% by count (25.92% by area) | `make flow-cell-checks` |
-| Static IR drop per rail | at most 3% | 2.57% VDD (18.0 mV), 2.37% VSS (16.6 mV), at 134.98 mW | 2.57% VDD (18.0 mV), 2.37% VSS (16.6 mV), at 134.98 mW | sign-off `ir` |
-| Routing | no violation | 0 global-route overflow; 0 detailed-route violations; 431,711 um of wire, 826,542 vias | 0 overflow; 0 detailed-route violations; 431,702 um of wire, 826,460 vias | sign-off `routing` |
+| Setup, all modes and corners | 0 ps | +25.5 ps (func and capture, SS); TNS 0 | +21.6 ps (func and capture, SS); TNS 0 | sign-off `slack` |
+| Hold, all modes and corners | 0 ps | +3.8 ps (shift, FF); +8.7 ps capture, +8.9 ps func | +10.2 ps (func, shift and capture, FF); TNS 0 | sign-off `slack` |
+| Setup uncertainty 30 / 60 / 120 / 300 ps, hold 8 ps | as given | in every mode's constraints | as release 1.0 | sign-off `sdc` |
+| Insertion delay, fast clocks | at most 350 ps | `dsp_clk` 351.0 ps at SS (miss), 260.4 TT, 211.2 FF; `orx_clk` 288.5 / 209.4 / 169.3 ps | `dsp_clk` 342.9 ps at SS, 256.4 TT, 208.5 FF; `orx_clk` 288.7 / 209.8 / 169.6 ps | `make flow-clock-checks` |
+| Skew, every domain and mode | at most 80 ps | func and capture 60.6 ps at most; shift 91.3 ps at SS (miss), 62.9 TT, 48.5 FF | func 38.2 ps at most; capture 42.1 ps (`scan_clk`, AHB side, SS); shift 66.2 ps at SS, 43.6 TT, 35.5 FF | `make flow-clock-checks` |
+| Clock-net input slew (tree buffers, gates, latches, SRAM clock pins, registers) | at most 60 ps (TT), the specification's clock slew | not measured | 55.9 ps at TT (`u_tone_gen/rounded_q[13]`), 67.6 SS (`u_occ_dsp/_20_/A`), 52.1 FF; run 09 had 148.5 ps at TT at `macro_clkbuf_23` | `make flow-clock-checks` |
+| Clock slew | at most 60 ps (TT) | 57.7 ps | 55.85 ps at `u_tone_gen/rounded_q[13]` | sign-off `clocks` |
+| SLVT share of cells | at most 32% | 27.34% by count (25.93% by area) | 27.18% by count (25.81% by area) | `make flow-cell-checks` |
+| Static IR drop per rail | at most 3% | 2.57% VDD (18.0 mV), 2.37% VSS (16.6 mV), at 134.98 mW | 2.57% VDD (18.0 mV), 2.37% VSS (16.6 mV), at 135.31 mW | sign-off `ir` |
+| Routing | no violation | 0 global-route overflow; 0 detailed-route violations; 431,711 um of wire, 826,542 vias | 0 overflow; 0 detailed-route violations; 432,642 um of wire, 829,465 vias | sign-off `routing` |
 | DRC and LVS of the GDS | clean | clean | clean | sign-off `drc`, `lvs` |
 | Gate-level bench | every run, from random starts and all ones | passes on the final netlist | passes on the final netlist | sign-off `gatesim` |
-| Equivalence | proven | final netlist against the synthesized one: 101 outputs and 6,248 registers proved; against the RTL: 101 outputs and 6,280 of 6,288 registers proved, and 8 compare points rest on 64 random runs of 20,000 cycles without a difference | passes (sign-off `equiv` and `rtl`) | sign-off `equiv`, `rtl` |
+| Equivalence | proven | final netlist against the synthesized one: 101 outputs and 6,248 registers proved; against the RTL: 101 outputs and 6,280 of 6,288 registers proved, and 8 compare points rest on 64 random runs of 20,000 cycles without a difference | final netlist against the synthesized one: 101 outputs and 6,248 registers proved; against the RTL: 101 outputs and 6,282 of 6,288 registers proved, 6 compare points rest on 64 random runs of 20,000 cycles without a difference | sign-off `equiv`, `rtl` |
 | Clock controller simulation | exact pulse count, no runt | passes on the RTL and on the controllers cut from the final netlist, faults caught | passes on the final netlist, faults caught | `make occ-sim`, `make netsim` |
-| Scan | 8 chains, balanced | 8 chains of 777 to 778 flops, 7 lockup latches; a random pattern through all chains of the final netlist, 6,361 bits, none failed | 8 chains of 6,223 scan flops, 7 lockup latches; 6,361 bits through all chains, none failed | `make netsim` |
-| Bench, mutants, coverage | 85% / 70% of mutants, 90% of lines and branches | bench passes; mutants 100% and 100% of control; lines and branches 100% | the same figures | sign-off `bench`, `mutants`, `coverage` |
-| Hand-off views | equal to the ones rebuilt from the layout | LEF and nine Liberty files from run 05; port slacks within the known differences at SS and FF | views of run 09 committed in `0da661e`; `rebuilt` 11 of 11; port slacks within the known differences, each output's hold within -2.00 to +2.05 ps of its expected difference (`df3cb6d`) | sign-off `rebuilt`, `make views-check` |
-| Utilization of the L-shaped core | 53% at the start | 52.7% at the start, 54.68% routed | 54.70% routed | floorplan log, `flow-cell-checks` |
+| Scan | 8 chains, balanced | 8 chains of 777 to 778 flops, 7 lockup latches; a random pattern through all chains of the final netlist, 6,361 bits, none failed | 8 chains, 7 lockup latches; 6,361 bits through all chains of the final netlist, none failed | `make netsim` |
+| Bench, mutants, coverage | 85% / 70% of mutants, 90% of lines and branches | bench passes; mutants 100% and 100% of control; lines and branches 100% | bench passes; mutants 100% (30 of 30) and control 100% (20 of 20); lines and branches 100% | sign-off `bench`, `mutants`, `coverage` |
+| Hand-off views | equal to the ones rebuilt from the layout | LEF and nine Liberty files from run 05; port slacks within the known differences at SS and FF | views of run 13 committed in `70d7079`; `rebuilt` 11 of 11; port slacks within 4 ps or the known differences in all six mode and corner pairs | sign-off `rebuilt`, `make views-check` |
+| Utilization of the L-shaped core | 53% at the start | 52.7% at the start, 54.68% routed | 54.78% routed | floorplan log, `flow-cell-checks` |
 
 `TAPS` is 2. The first synthesis at 3 gave 87,216 cells, and 2 comes nearest
 to the planned 50,000. The design is still above that estimate at 2 and is
@@ -89,24 +82,30 @@ bench through `signoff run --only lock,design,bench`. CI (`.ci/run`) runs
 it in one lane, mutants and coverage in a second, and in a third the flow
 through global placement with its gate on constraints, supplies and macros,
 early sign-off on the placed database and the floorplan check. CI passed in
-488 s on a fresh clone of `cde3367` with an empty HOME on 15 cores (504 s
-on `9ddf42d`; 496 s on `50706bf` on ten cores beside a flow run), within
-its 20-minute aim. CI does not route.
+510 s on a fresh clone of `afd309e` with an empty HOME at nice 10 beside an
+ECO route (488 s on `cde3367` on 15 cores alone), within its 20-minute aim.
+CI does not route.
 
 The full pass is
 
     make signoff RECORD=1
 
 It runs synthesis, the floorplan, scan, placement, clock trees, global
-routing with the clock branch step, detailed routing, the ECO stage with
-the shift pads and the GDS from a clean checkout, writes the hand-off
+routing with the clock branch step, detailed routing, the two routed ECO
+rounds (shift pads and hold, then hold on the first round's own
+extraction) and the GDS from a clean checkout, writes the hand-off
 views, and then (`make signoff-checks`) runs `signoff run
 signoff/orx_cal.toml` in full, in all three modes at SS, TT and FF, with
 ten jobs, side by side with `make own-checks` (at most four sessions at a
 time). It fails when either fails, prints the time of each, and keeps the
 own checks' output in `build/logs/own_checks.log`; with `RECORD=1` it
-writes `runs/signoff.csv`. Stage times of run 12 are in its record
-(`runs/r12_release.rst`).
+writes `runs/signoff.csv`. In run 13 the stages took about 3 hours 5
+minutes (detailed routing 43 minutes, each ECO round 42 to 44), the
+sign-off command 1,073 s and the own checks 1,300 s beside it; the record
+(`runs/r13_release.rst`) gives each stage. `make -n signoff` is no dry run:
+make runs a recipe line that calls `$(MAKE)`, and the checks' line does, so
+it starts the sign-off command; list the flow with `make -n flow-final
+flow-feed views`.
 
 | Target | What it does |
 |---|---|
@@ -141,19 +140,22 @@ across a hierarchy does not apply to it.
 ## What is closed
 
 - Frozen RTL (`rtl/FROZEN`, checked by `make test`), release 2 of the RTL.
+- Release 1.1 (tag `v1.1`): run 13 from a fresh clone, `make signoff
+  RECORD=1` gives `SIGNOFF PASS` and the own checks pass; every target of
+  the specification is met with the figures in the table above.
 - The layout by make from a clean checkout: scan, clock trees, global
-  routing with the clock branch step, detailed routing, the routed ECO
-  stage with its shift pad, fill, the final database, netlist and SPEF,
-  and the GDS (run 09).
-- Every sign-off check on run 09's layout (at `aff93ee`: `SIGNOFF PASS`, with
-  `lock` comparing the locked limits) and on release 1.0 (runs 05 and 06).
+  routing with the clock branch step, detailed routing, the two routed ECO
+  rounds, fill, the final database, netlist and SPEF, and the GDS (run 13).
+- Every sign-off check on run 13's layout (at `ffa8ebb`: `SIGNOFF PASS`,
+  with `lock` comparing the locked limits), on run 09's (`aff93ee`) and on
+  release 1.0 (runs 05 and 06).
   `antenna` has nothing to judge, since the kit has no antenna rules, nor
   do `frozen`, `levels`, `faults`, and `record` on its first recording.
 - The clock slew of run 08 (75.2 ps at two lockup latches): the clock step
   no longer moves lockup latches onto tree nets, which made the global
-  router route those nets on the signal layers; 56.85 ps on run 09.
+  router route those nets on the signal layers; 55.85 ps on run 13.
 - The hand-off views, rebuilt from each signed layout and compared by
-  `rebuilt` (run 09's in `views/`, 11 of 11 equal).
+  `rebuilt` (run 13's in `views/`, 11 of 11 equal).
 - The views' port slacks (`make views-check`). The timing model's
   clock-to-output table of each output edge is made from the block's latest
   arrival without derates, which a top then derates early, so a top reads
@@ -166,11 +168,13 @@ across a hierarchy does not apply to it.
   A top should keep these differences as hold margin at the outputs, or
   time them flat (integration notes, Hand-off views).
 - Our own checks, each with a damaged input that it fails:
-  insertion delay and skew (`dsp_clk` 344.2 ps and shift skew 69.3 ps at
-  SS on run 09, the two misses of release 1.0), SLVT share and utilization,
+  insertion delay and skew (`dsp_clk` 342.9 ps and shift skew 66.2 ps at
+  SS on run 13, the two misses of release 1.0), clock-net input slew, the
+  views' port slacks, SLVT share and utilization,
   the scan trace and shift, the four-state reset and the clock controller
   simulations of the final netlist.
-- CI within 20 minutes: 588 s on a fresh clone of `c4225d4` with an empty HOME
+- CI within 20 minutes: 510 s on a fresh clone of `afd309e` with an empty
+  HOME at nice 10 beside an ECO route; 588 s on a fresh clone of `c4225d4` with an empty HOME
   (pending row in place); 569 s on a fresh clone of `15c2e7a` with an empty HOME
   at nice 10 beside a sign-off run; 488 s on a fresh clone of `cde3367` with an empty
   HOME on 15 cores (504 s on `9ddf42d` with own checks beside it, 496 s on
@@ -180,9 +184,9 @@ across a hierarchy does not apply to it.
   beside its SRAM and reaches its tree net through a chain of BUFx12f of
   at most 90 um each, `scan_clk` gets a port buffer and one halfway to the
   tree root, and tree-buffer loads beyond 85 um get a buffer of their own.
-  On run 12's routed layout every clock-net input pin (5,389 in shift)
-  reads at most 56.0 ps at TT (`u_tone_gen/rounded_q[13]`), 67.3 ps at SS
-  (`u_occ_dsp/_20_/A`) and 52.3 ps at FF; run 09 had 148.5 ps at TT.
+  On run 13's routed layout every clock-net input pin (5,389 in shift)
+  reads at most 55.9 ps at TT (`u_tone_gen/rounded_q[13]`), 67.6 ps at SS
+  (`u_occ_dsp/_20_/A`) and 52.1 ps at FF; run 09 had 148.5 ps at TT.
   `make flow-clock-checks` holds it to 60 ps at TT, and its fault (the
   buffer ahead of the latest `dsp_clk` sink swapped for HB1xp67) was seen
   failing on run 10's layout (264.5 ps).
@@ -190,49 +194,55 @@ across a hierarchy does not apply to it.
   when either fails (run 11: own checks 2,488 s beside a 1,484 s sign-off
   run, niced beside another route).
 - The count gate on main (`2ce3102`): run 11 reads 340.2 ps at SS.
+- Run 12's shift hold miss (-0.4 ps at FF, `scan_in[7]`). The routed ECO
+  timed its new delay cells' nets from placement estimates: on that path
+  it read two new nets at 11.85 and 10.22 fF of wire where the route gave
+  6.55 and 8.75, and +16.05 ps of hold where sign-off then read -0.37. A
+  second ECO round (`afd309e`) measures the first round's routed and
+  extracted database and repairs any endpoint under 2 ps; in run 13 it
+  took that path from +0.61 ps and eleven others under 10 ps back to 10 ps,
+  and sign-off reads +10.2 ps of hold at FF in every mode. The ECO also
+  reads its SPEF for each corner (`e2e251b`); read once, FF clock
+  arrivals came 8.5 ps early, though at that path by only 0.2 ps of slack.
+- The hold-buffer report counts the buffers that repair names inside a
+  module (`439b456`); it had skipped them (4,303 of run 12's 5,226).
 
 ## What is open
 
-- Release 1.1 (row `orx_cal:slack:hold/shift/FF` in `signoff/pending`).
-  Run 12 fails sign-off's `slack` by one path: `scan_in[7]`
-  into the scan input of `u_tone_gen/u_sine_table/g_port[2].magnitude[1]`,
-  -0.4 ps of hold in `shift` at FF (every other mode and corner meets hold
-  and setup: func +23.5 ps setup at SS and +9.9 ps hold at FF). The routed
-  ECO repaired hold to 10 ps under the flow constraints, so the flow's
-  budget for this input and sign-off's differ by more than 10 ps here; the
-  `scan_clk` tree now starts about 36 ps later at the port (port buffer and
-  the buffer halfway to the root), which moves the shift input budgets.
-  Not yet found why the two constraint sets part; the next step is an ECO
-  hold pass under sign-off's own shift constraints, then one clean run and
-  the release.
-- `dsp_clk` insertion margin: 341.2 ps at SS on run 12 (8.8 ps to the
-  limit; run 09 344.2, run 11 340.2), short of the 10 ps aim. With the
-  SRAM hops off the tree nets no gate branch comes late and the clock step
-  moves none; the latest sink is now `u_equalizer/coef_active[13]`, behind
-  the coefficient gate, whose branch the clock step padded with a BUFx4
-  because on the global route it came 12 to 23 ps before the ungated
-  flops (312.5 to 323.6 against 335.2 to 358.4 ps). After routing the
-  padded branch is the latest. A pad that aims at the middle of the
-  ungated range rather than anywhere inside it is the next change.
-- The routed ECO routes every signal net again whenever it adds a cell (51
-  minutes in run 09). Routing only the touched nets left 504 spacing
-  violations and a DRT-1231 stop in untouched areas (run 08); why is not
-  known, so the full route is a workaround. The ECO measures no timing
-  after its route; sign-off is the only check of the rerouted slack.
-- Most of the 4,219 hold buffers of run 09 sit on scan inputs in shift
-  (3,441). Stitching the chains by clock-gate subtree is not done.
+- `dsp_clk` insertion margin: 342.9 ps at SS on run 13 (7.1 ps to the
+  limit; run 12 341.2, run 09 344.2, run 11 340.2), short of the 10 ps aim
+  in three attempts (runs 10 to 12, the count gate and the hops). The latest sink is
+  `u_equalizer/coef_active[13]`, behind the coefficient gate, whose branch
+  the clock step pads with a BUFx4 because on the global route it comes 12
+  to 23 ps before the ungated flops (312.5 to 323.6 against 335.2 to
+  358.4 ps). After routing the padded branch is the latest, and the two
+  ECO reroutes of run 13 moved it by 1.7 ps. A pad that aims at the middle
+  of the ungated range rather than anywhere inside it is the next change.
+- The routed ECO routes every signal net again whenever it adds a cell
+  (38 and 40 minutes for the two rounds of run 13). Routing only the
+  touched nets left 504 spacing violations and a DRT-1231 stop in
+  untouched areas (run 08); why is not known, so the full route is a
+  workaround. The second round measures the first round's route, but
+  nothing measures the second round's; sign-off is the only check of it,
+  and a third round is not made.
+- The first ECO round's estimate of its new cells' nets is still
+  placement's (the second round corrects what it leaves), and the flow's
+  port budgets count from another reference register than sign-off's
+  sessions pick (0.3 ps apart at `scan_in[7]` on run 12).
+- Most of the 5,221 hold buffers of run 13 sit on scan inputs (3,465;
+  SRAM inputs 771, functional 985). Stitching the chains by clock-gate
+  subtree is not done.
 - Repeated code: `clocks_repair.tcl` repeats `grt.tcl`'s repair block, and
   `shift_pads.tcl` measures the shift ranges as the tree stage's shift
-  balance does, on other parasitics. Neither is shared yet, since sharing
+  balance does, on other parasitics, and `eco2.tcl` repeats the first
+  ECO round's repair and route block. None is shared yet, since sharing
   would change the inputs of stages that the signed layout was made by.
 - The block is about 1.5 times the planned cell count at `TAPS` = 2
   (77,702 cells against about 50,000).
 - The SRAM and register-file models are abstract and typical-only, so the
   power, drop and macro timing figures that rest on them are estimates.
-- No release has been tagged from run 09 or run 12; release 1.0 stays the
-  tagged release.
 - The views' check let a port with an expected hold difference pass when
   its difference was under 4 ps (run 11, where the faulty arc slipped
   through the hold row); since `aa29e28` such a port is held to its
-  expectation. On run 12 the own checks pass whole (1,242 s beside a
-  952 s sign-off run).
+  expectation. On run 13 the own checks pass whole (1,300 s beside a
+  1,073 s sign-off run).
