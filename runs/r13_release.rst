@@ -262,6 +262,23 @@ report), ps, SS / TT / FF: ``dsp_clk`` 314.7 / 235.0 / 190.3, ``orx_clk``
 in ``capture``. In ``capture`` the fast clocks come within 0.21 ps of
 ``func``.
 
+Release
+-------
+
+The record, README and notes were committed (``c1ad6ca``, ``93fc426``), the
+clone pulled them, and ``signoff run signoff/orx_cal.toml --release -j 12
+--out build/signoff_release`` ran on the same clone and build at
+``93fc426``, in 992 s::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      11 of 11 items passed, 1 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS orx_cal: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``93fc426`` is tagged ``v1.1``. The tag ``v1.0`` was not in this checkout
+of the repository and was set again on ``a620bab``, the commit that it
+named.
+
 What this run leaves open
 -------------------------
 

@@ -20,8 +20,9 @@ earlier stage's input changed), its views were committed (`70d7079`), and
 `SIGNOFF PASS` (29 passed; `frozen`, `antenna`, `levels`, `faults` and
 `record` not applicable) with our own checks passing beside it. It meets
 every target of the specification and the clock-net slew target. The
-release bars (`signoff run --release`) are recorded in
-`runs/r13_release.rst`. Run 12 (`15c2e7a`) had missed one shift hold path
+release bars (`signoff run signoff/orx_cal.toml --release`) passed at the
+tagged commit `93fc426` on the same build (`SIGNOFF PASS`, 30 passed,
+`record` 16 of 16), as `runs/r13_release.rst` records. Run 12 (`15c2e7a`) had missed one shift hold path
 by 0.4 ps at FF; the routed ECO now has a second round on the first
 round's own extraction, since the first round's estimate of its new cells'
 nets stood 16 ps from the route on that path.
