@@ -12,8 +12,10 @@ makefiles of ``e2e251b``, ran the first round and then stopped at the final
 stage, which now reads the second round's database; a second ``make
 flow-final flow-feed views`` at 03:01 ran the second round, the final
 database, GDS, feed points and views. The views were committed
-(``70d7079``) and the clone pulled that commit. The stages before the ECO
-gave the same logs as run 12's, line for line apart from times.
+(``70d7079``) and the clone pulled that commit. The logs of the thirteen stages
+before the ECO (synthesis to detailed routing) equal run 12's, line for
+line, once lines with times, memory figures and folder names are left
+aside.
 
 ``make -n signoff RECORD=1`` was then used to list what would run, and it
 ran the sign-off command itself (make runs a recipe line that calls

@@ -83,8 +83,8 @@ bench through `signoff run --only lock,design,bench`. CI (`.ci/run`) runs
 it in one lane, mutants and coverage in a second, and in a third the flow
 through global placement with its gate on constraints, supplies and macros,
 early sign-off on the placed database and the floorplan check. CI passed in
-510 s on a fresh clone of `afd309e` with an empty HOME at nice 10 beside an
-ECO route (488 s on `cde3367` on 15 cores alone), within its 20-minute aim.
+567 s on a fresh clone of `917e496` with an empty HOME on 15 cores (510 s
+on `afd309e` at nice 10 beside an ECO route), within its 20-minute aim.
 CI does not route.
 
 The full pass is
@@ -174,7 +174,8 @@ across a hierarchy does not apply to it.
   views' port slacks, SLVT share and utilization,
   the scan trace and shift, the four-state reset and the clock controller
   simulations of the final netlist.
-- CI within 20 minutes: 510 s on a fresh clone of `afd309e` with an empty
+- CI within 20 minutes: 567 s on a fresh clone of `917e496` with an empty
+  HOME on 15 cores; 510 s on a fresh clone of `afd309e` with an empty
   HOME at nice 10 beside an ECO route; 588 s on a fresh clone of `c4225d4` with an empty HOME
   (pending row in place); 569 s on a fresh clone of `15c2e7a` with an empty HOME
   at nice 10 beside a sign-off run; 488 s on a fresh clone of `cde3367` with an empty
