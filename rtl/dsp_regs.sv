@@ -42,6 +42,7 @@ module dsp_regs
   output logic                acc_swap,
   output logic                acc_clear,
   input  logic                acc_busy,
+  input  logic                acc_start,
   input  logic                acc_done_event,
   input  logic                acc_active_buffer,
   input  logic                acc_control_pending,
@@ -253,11 +254,18 @@ module dsp_regs
   logic [31:0] read_value;
   logic [31:0] register_rdata;
 
+  // ACCUMULATING covers the cycle in which the accumulator takes its start
+  // (the capture's done_event cycle, where DONE is already set), since its
+  // busy register rises one edge later.
+  logic accumulating;
+
+  assign accumulating = acc_busy | acc_start;
+
   always_comb begin
     case (word)
       DSP_CTRL:      read_value = {31'd0, acc_enable};
       CAP_STATUS:    read_value = {11'd0, cap_count, cap_cause, cap_error, cap_done,
-                                   acc_busy, cap_capturing, cap_armed, cap_arm_pending};
+                                   accumulating, cap_capturing, cap_armed, cap_arm_pending};
       LOOP_DELAY:    read_value = {20'd0, loop_delay};
       REF_FREQ0:     read_value = ref_freq0;
       REF_PHASE0:    read_value = ref_phase0;

@@ -559,6 +559,7 @@ module orx_cal
     .acc_swap        (acc_swap),
     .acc_clear       (acc_clear),
     .acc_busy        (acc_busy),
+    .acc_start       (acc_start),
     .acc_done_event  (acc_done_event),
     .acc_active_buffer(acc_active_buffer),
     .acc_control_pending(acc_control_pending),
