@@ -181,7 +181,8 @@ applies them at their minimum values.
 ``scan_mode`` and ``scan_en`` may change together, for example both rising
 from ``func`` to ``shift`` or both falling back. After ``scan_mode`` falls,
 the functional clocks reach their trees within the hold-off, so functional
-work starts after it. ``scan_clk`` pulses in ``capture`` after the burst
+work starts after it. The block's state is undefined after a test mode, so
+every domain is reset before functional work. ``scan_clk`` pulses in ``capture`` after the burst
 window capture the AHB domain and are blocked by both controllers.
 
 The values come from the worst cases below, with the late synchronizer edge

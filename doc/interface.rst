@@ -181,14 +181,15 @@ set and the ORx domain is out of reset. While ``tone_valid`` is 0,
 If the start is taken at ``orx_clk`` edge ``k`` (the edge at which the marked
 sample is written into the FIFO), tone sample ``n`` is on ``tone_i`` and
 ``tone_q`` from edge ``k + n + 5`` until edge ``k + n + 6``. Between starts
-the NCOs run on freely. A change of ``FREQk`` takes effect within three
-``orx_clk`` cycles of the register write.
+the NCOs run on freely. A change of ``FREQk``, ``AMP`` or ``TONE_EN`` takes
+effect within three ``orx_clk`` cycles of the register write.
 
 ORx input
 ---------
 
-``rx_valid``, ``rx_i`` and ``rx_q`` are registered at the pins. A sample with
-``rx_valid`` high is accepted when ``RX_EN`` is set and written into the
+``rx_valid``, ``rx_i`` and ``rx_q`` are registered at the pins. A sample on
+the pins at ``orx_clk`` edge ``p`` is written into the FIFO at edge ``p + 1``.
+A sample with ``rx_valid`` high is accepted when ``RX_EN`` is set and written into the
 sample FIFO (16 entries). If the FIFO is full, or its write side is held in
 reset by a DSP reset, the sample is dropped and counted in
 ``RX_DROP_COUNT``, and the sticky bit ``ORX_IRQ.RX_DROP`` is set. Samples are
@@ -225,7 +226,9 @@ The equalizer takes at most one sample every second ``dsp_clk`` cycle, a
 capacity of 500 MSps against the ORx rate of 491.52 MSps, and never stalls.
 Its latency is 13 ``dsp_clk`` cycles from the FIFO read register to the
 output register (the limit is 15), fixed, so that the learner can align its
-feedback.
+feedback. From the rx pins to ``lrn_valid`` the latency is one ``orx_clk``
+cycle at the pins, the FIFO crossing, then the 13 cycles. In simulation at
+the nominal clocks it is 18.0 to 20.0 ns at ``TAPS`` = 2 and 4.
 
 Learner link
 ------------
@@ -267,7 +270,8 @@ A capture is prepared in the DSP domain and started in the ORx domain.
 From the mark on, the ORx side watches the next 4,095 cycles. A cycle in
 which no sample is written into the FIFO (``rx_valid`` low, ``RX_EN`` clear
 or the FIFO full) is a lost sample. The next sample written into the FIFO
-then carries a loss flag.
+then carries a loss flag. A new mark starts a new window, and a loss before
+it is not flagged.
 
 Capture
 -------
@@ -296,11 +300,11 @@ set and the cause in ``CAP_STATUS.CAUSE`` when:
      - the ORx domain is reset while the capture is armed or running
    * - 3, abort
      - firmware writes ``CAP_CTRL.ABORT`` while the capture is armed or
-       running
+       running. ABORT leaves an accumulation running.
 
 A capture that ends with an error is never accumulated. Samples that it
-wrote stay in the buffer, and the sample that carries a loss flag is not
-stored, so ``CAP_STATUS`` counts only the samples before the gap. A marked
+wrote stay in the buffer, and the sample that carries a loss flag or a
+second mark is not stored, so ``CAP_STATUS`` counts only the samples before the gap. A marked
 sample that arrives while no capture is armed (an arm still pending, say)
 is ignored. ``CAP_CTRL.ABORT`` also cancels a pending arm.
 
@@ -344,7 +348,8 @@ buffer stays fresh. It still counts in ``ACC_COUNT``.
 ``ACC_CTRL.SWAP`` exchanges the active and inactive buffers and makes the new
 active buffer fresh. ``ACC_CTRL.CLEAR`` makes the active buffer fresh. Both
 are held pending while the accumulator is busy and take effect when it is
-next idle, so a sum is never split between buffers.
+next idle, so a sum is never split between buffers. Pending requests of one
+kind merge, so two SWAP writes in one accumulation swap once.
 
 Clocks, modes and resets
 ------------------------
@@ -437,7 +442,8 @@ are supported.
    * - local register (0x0000 to 0x00FF)
      - zero wait states, OKAY
    * - bridged register or memory
-     - wait states until the far side answers, then OKAY
+     - wait states until the far side answers, then OKAY; the register is
+       written in its domain when the leg answers, before the OKAY
    * - ``ahb_hsize`` not 2, ``ahb_haddr[1:0]`` not 0, unmapped address,
        write to a read-only window, or the far side in reset
      - ERROR: one cycle with ``ahb_hresp`` high and ``ahb_hreadyout`` low,
@@ -597,7 +603,8 @@ DSP registers
      - ``DSP_CTRL``
      - RW
      - 0
-     - [0] ``ACC_EN``: accumulate every capture that ends without error
+     - [0] ``ACC_EN``: accumulate every capture that ends without error;
+       read when a capture ends; clearing it does not stop an accumulation
    * - 0x0204
      - ``CAP_CTRL``
      - WO, reads 0
@@ -685,8 +692,11 @@ DSP registers
 
 Interrupt bits are set by their event and cleared by writing 1. The DSP
 interrupt level is ``|(DSP_IRQ & DSP_IRQ_EN)`` and the ORx level
-``|(ORX_IRQ & ORX_IRQ_EN)``. ``CAP_STATUS.DONE`` and ``ERROR`` describe the
-last capture that ended and are cleared by the next arm.
+``|(ORX_IRQ & ORX_IRQ_EN)``. ``ARMED`` falls when the marked sample is
+stored, as ``CAPTURING`` rises. ``DONE``, ``ERROR`` and ``CAUSE`` describe
+the last capture that ended and are cleared when the next arm is taken, as
+``ARMED`` rises. For a capture that is accumulated, ``ACCUMULATING`` is set
+from the cycle in which ``DONE`` is set until the accumulation ends.
 
 Requests that meet
 ------------------
@@ -715,11 +725,15 @@ Requests that meet
      - The shadow set is copied into the active set between two samples.
        Every output sample is computed with one coefficient set. Outputs
        switch from the old set to the new one at one sample boundary, within
-       8 samples after the commit write completes on AHB. The copy needs a
+       8 samples read from the FIFO after the commit write completes on AHB;
+       outputs already computed keep the old set. The copy needs a
        sample to pass, so with no ORx traffic the commit stays pending.
    * - shadow write while a commit is pending
      - The commit copies the shadow as it is when the copy happens.
    * - ``CAP_START`` while a start is pending
      - no effect
+   * - write to ``LOOP_DELAY``, a ``REF_`` register or the capture buffer
+       while ``ACCUMULATING`` is 1
+     - the sums of that accumulation are undefined
 
 .. include:: clock_controller.rst

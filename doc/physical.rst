@@ -379,8 +379,8 @@ the sample FIFO, and the AHB side (``hclk``, or ``scan_clk`` in capture) with
 dsp and orx through the bridge legs. ``ahb_hresetn`` reaches the dsp and orx
 reset synchronizers from an AHB clock edge, so its bound there adds the bus's
 2.2 ns. ``dsp_rst_n`` and ``orx_rst_n`` are asynchronous and bounded to their
-own clock's period. Static test pins (``scan_pulses`` always, ``scan_en``
-and the chain ports outside shift) have a 4 ns bound and no clock.
+own clock's period. Static test pins (``scan_pulses`` always, and the chain
+ports outside shift) have a 4 ns bound and no clock.
 
 The flow's own constraints, ``flow/orx_cal_flow.sdc``, keep the functional
 budgets and leave ``scan_en`` and ``scan_mode`` free, timed against
@@ -421,8 +421,7 @@ Flow and checks
        FF with the trees' latencies (``4_1_cts``)
    * - ``flow-grt``
      - SRAM clock buffers moved to matching tree nets, global routing,
-       repair with routed parasitics, and flavour recovery on paths with
-       slack
+       repair with routed parasitics
    * - ``flow-clocks``
      - clock-gate branches moved on the global route
        (``5_1_clocks_edit``), then repair with global-route parasitics
