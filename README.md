@@ -61,9 +61,9 @@ passed). Two of our own checks miss on that layout (`dsp_clk` insertion
 
 `TAPS` is 2. The first synthesis at 3 gave 87,216 cells, and 2 comes nearest
 to the planned 50,000. The design is still above that estimate at 2 and is
-neither padded nor cut to reach it (run 01). Sign-off's size check, which
-counts logic cells without buffers and ties against 1.5 times the plan,
-passes with 72,467.
+neither padded nor cut to reach it (run 01). Sign-off's size check counts
+logic cells without buffers and ties against 1.5 times the planned 50,000
+(at most 75,000), and passes with 72,467.
 
 ## Building and testing
 
