@@ -89,7 +89,7 @@
       "+test=ahb",
       "+test=capture_errors",
       "+test=tones",
-      "+test=registers",
+      "+test=registers,status_sweep +watchdog_us=500",
       "+test=long_capture",
       "+test=test_mode"
     ]

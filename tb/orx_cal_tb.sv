@@ -1,4 +1,4 @@
-// Self-checking top-level testbench of orx_cal, one test per run (+test=NAME)
+// Self-checking top-level testbench of orx_cal, tests named by +test=NAME or +test=A,B
 
 module orx_cal_tb;
   timeunit 1ns;
@@ -1659,6 +1659,198 @@ module orx_cal_tb;
     check_delivered_all("long capture");
   endtask
 
+  // ---- CAP_STATUS read in every dsp_clk cycle around the end of a capture ----
+  localparam int STATUS_READS = 8;
+  localparam int STATUS_LEAD_READS = 2;
+  localparam int STATUS_ACC_SAMPLES = 41;
+
+  function automatic real wrap(real value, real period);
+    return value - period * $floor(value / period);
+  endfunction
+
+  // Makes a start pending, then resumes the rx stream at the orx_clk edge
+  // that lets the last capture sample reach the rx register `phase_ns` after
+  // an hclk edge, within 0.1 ns. Returns the mark and that register edge.
+  task automatic capture_start_phased(real phase_ns, real orx_ns, output int mark,
+                                      output realtime last_edge);
+    word_t status;
+    realtime next_edge;
+    real offset;
+    rx_run = 1'b0;
+    repeat (4) @(posedge orx_clk);
+    reg_write(CAP_START, 32'h1);
+    reg_poll(ORX_STATUS, 32'h1, 32'h1, 20, 1, "start pending", status);
+    do begin
+      @(negedge orx_clk);
+      next_edge = $realtime + orx_ns / 2.0;
+      last_edge = next_edge + real'(CAPTURE_SAMPLES) * orx_ns;
+      offset = wrap(last_edge - bus_rise_time - phase_ns, hclk_period_ns);
+    end while (offset > 0.1 && offset < hclk_period_ns - 0.1);
+    mark = rx_sent.size();
+    rx_run = 1'b1;
+  endtask
+
+  // A bridged read samples the register in a dsp_clk cycle that is fixed
+  // against hclk, and a capture can end only in every other dsp_clk cycle
+  // from the DSP reset release. So the sweep moves the end, not the reads: two
+  // reset releases one cycle apart, the last sample at two phases two cycles
+  // apart, and the first read in each hclk cycle of one read period.
+  task automatic test_status_sweep();
+    beat_t beats[$];
+    reply_t replies[$];
+    word_t status;
+    word_t expected;
+    int delay;
+    int period;
+    int mark;
+    int rx_base;
+    longint take_base;
+    longint take;
+    longint rx_skipped_before;
+    longint eq_skipped_before;
+    realtime last_edge;
+    real orx_ns;
+    real dsp_offset;
+    real phase;
+    int captures;
+    int reads;
+    int faults;
+    int first_done;
+    int offset;
+    int lowest;
+    int highest;
+    bit seen[int];
+    string what;
+
+    bring_up();
+    reg_write(ORX_CTRL, 32'h2);
+    ready_mode = READY_HIGH;
+    rx_skipped_before = rx_skipped;
+    eq_skipped_before = eq_skipped;
+
+    // short accumulation, still four times the reads after DONE
+    delay = CAPTURE_SAMPLES - (taps - 1) - STATUS_ACC_SAMPLES;
+
+    // clock phases and the read period
+    @(posedge orx_clk);
+    orx_ns = $realtime;
+    @(posedge orx_clk);
+    orx_ns = $realtime - orx_ns;
+    @(posedge bus_clk);
+    @(posedge dsp_clk);
+    dsp_offset = wrap($realtime - bus_rise_time, dsp_period_ns);
+    for (int index = 0; index < 3; index++)
+      beats.push_back(make_beat(1'b0, CAP_STATUS));
+    ahb_run(beats, replies);
+    period = int'((replies[2].ended - replies[1].ended) / hclk_period_ns);
+
+    beats = {};
+    for (int index = 0; index < STATUS_READS; index++)
+      beats.push_back(make_beat(1'b0, CAP_STATUS));
+    beats.push_back(make_beat(1'b0, DSP_IRQ));
+
+    captures = 0;
+    reads = 0;
+    faults = 0;
+    for (int round = 0; round < 2; round++) begin
+      // DSP reset released in adjacent dsp_clk cycles
+      drain();
+      dsp_rst_n = 1'b0;
+      #(DSP_RESET_MIN_NS);
+      @(posedge bus_clk);
+      repeat (round + 1) @(posedge dsp_clk);
+      #(dsp_period_ns / 2.0);
+      dsp_rst_n = 1'b1;
+      dsp_reset_applied();
+      legs_ready($sformatf("after DSP reset %0d of the status sweep", round));
+      reg_write(DSP_CTRL, 32'h1);
+      reg_write(LOOP_DELAY, delay);
+      write_reference(random_tones(16'h5000, 16'h3000));
+      start_traffic(RX_RANDOM, 0);
+      rx_base = next_candidate;
+      take_base = lrn_taken;
+
+      for (int shift = 0; shift < 2; shift++) begin
+        for (int slot = 0; slot < period; slot++) begin
+          // The last sample is registered halfway between dsp_clk edges, so
+          // that it crosses at the same edge in every capture of a phase.
+          what = $sformatf("status sweep capture %0d", captures);
+          reg_write(DSP_IRQ, 32'hF);
+          capture_arm();
+          phase = wrap(dsp_offset + (0.5 + 2.0 * shift) * dsp_period_ns, hclk_period_ns);
+          capture_start_phased(phase, orx_ns, mark, last_edge);
+
+          // reads from two read periods before the end, one hclk cycle later per slot
+          #(last_edge - real'(STATUS_LEAD_READS * period - slot) * hclk_period_ns - $realtime);
+          @(posedge bus_clk);
+          ahb_run(beats, replies);
+
+          first_done = -1;
+          for (int index = 0; index < STATUS_READS; index++) begin
+            reads++;
+            status = replies[index].rdata;
+            if (replies[index].lost || replies[index].error) begin
+              fail($sformatf("%s: CAP_STATUS read %0d not OKAY", what, index));
+              continue;
+            end
+            if (status[CAP_DONE] && first_done < 0)
+              first_done = index;
+            if (status[CAP_DONE])
+              expected = {11'd0, 13'd4096, 8'h18};
+            else
+              expected = {11'd0, status[20:8], 8'h04};
+            if (status[CAP_DONE] && !status[CAP_ACCUMULATING]) begin
+              faults++;
+              fail($sformatf("%s: CAP_STATUS read %0d is %h, DONE without ACCUMULATING", what,
+                             index, status));
+            end else if (status !== expected) begin
+              fail($sformatf("%s: CAP_STATUS read %0d is %h, expected %h", what, index, status,
+                             expected));
+            end
+          end
+          if (replies[STATUS_READS].rdata[IRQ_ACC_DONE])
+            fail($sformatf("%s: the accumulation ended within the reads", what));
+          if (first_done < 1)
+            fail($sformatf("%s: DONE first in read %0d of %0d", what, first_done,
+                           STATUS_READS));
+
+          // offset of the first DONE read from the last sample's learner output
+          take = take_base + longint'(mark + CAPTURE_SAMPLES - 1 - rx_base);
+          wait_taken(take + 1, "last capture sample");
+          if (first_done >= 0 && take < taken_time.size()) begin
+            offset = int'((replies[first_done].ended - taken_time[take]) / dsp_period_ns);
+            seen[offset] = 1'b1;
+          end
+
+          accumulation_wait(accumulation_cycles(delay));
+          model_accumulate(mark, delay, ref_cfg);
+          reg_check(ACC_COUNT, 32'hFFFF, model_count, $sformatf("ACC_COUNT after %s", what));
+          captures++;
+        end
+      end
+    end
+
+    // every offset within one read period
+    if (rx_skipped != rx_skipped_before || eq_skipped != eq_skipped_before)
+      fail($sformatf("status sweep: %0d rx and %0d equalizer samples skipped",
+                     rx_skipped - rx_skipped_before, eq_skipped - eq_skipped_before));
+    lowest = 0;
+    highest = -1;
+    void'(seen.first(lowest));
+    void'(seen.last(highest));
+    if (seen.num() != 4 * period || highest - lowest != 4 * period - 1)
+      fail($sformatf("status sweep: first DONE read at %0d offsets over %0d cycles, expected %0d",
+                     seen.num(), highest - lowest + 1, 4 * period));
+    note($sformatf("status sweep: %0d captures, first DONE read at %0d of %0d dsp_clk offsets",
+                   captures, seen.num(), 4 * period));
+    note($sformatf("status sweep: %0d CAP_STATUS reads, %0d with DONE and not ACCUMULATING",
+                   reads, faults));
+    swap_buffers("status sweep");
+    check_sums("status sweep");
+    drain();
+    check_delivered_all("status sweep");
+  endtask
+
   // ---- learner stalls ----
   task automatic test_stall();
     word_t set[MAX_BASIS];
@@ -2689,107 +2881,125 @@ module orx_cal_tb;
   endtask
 
   // Each test runs from its own process, which keeps every generated
-  // coroutine small enough to compile quickly.
-  bit test_started = 1'b0;
+  // coroutine small enough to compile quickly. A run may name several tests,
+  // +test=A,B, which then run one after the other. The processes wait on an
+  // index rather than the name, since Verilator emits a string literal in a
+  // wait expression as broken C++.
   string test_names[] = '{"workload", "capacity", "capture", "stall", "resets", "reset_sweep", "ahb",
                           "capture_errors", "tones", "registers", "long_capture",
-                          "test_mode"};
-  bit test_known = 1'b0;
+                          "test_mode", "status_sweep"};
+  string test_list[$];
+  int    test_now = -1;
+
+  function automatic int test_index(string name);
+    foreach (test_names[index])
+      if (test_names[index] == name)
+        return index;
+    return -1;
+  endfunction
 
   initial begin
-    wait (test_started);
-    if (test_name == "workload") begin
-      test_workload();
-      finish_run();
-    end
+    int index;
+    index = test_index("workload");
+    wait (test_now == index);
+    test_workload();
+    test_now = -1;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "capacity") begin
-      test_capacity();
-      finish_run();
-    end
+    int index;
+    index = test_index("capacity");
+    wait (test_now == index);
+    test_capacity();
+    test_now = -1;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "capture") begin
-      test_capture();
-      finish_run();
-    end
+    int index;
+    index = test_index("capture");
+    wait (test_now == index);
+    test_capture();
+    test_now = -1;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "stall") begin
-      test_stall();
-      finish_run();
-    end
+    int index;
+    index = test_index("stall");
+    wait (test_now == index);
+    test_stall();
+    test_now = -1;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "resets") begin
-      test_resets();
-      finish_run();
-    end
+    int index;
+    index = test_index("resets");
+    wait (test_now == index);
+    test_resets();
+    test_now = -1;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "reset_sweep") begin
-      test_reset_sweep();
-      finish_run();
-    end
+    int index;
+    index = test_index("reset_sweep");
+    wait (test_now == index);
+    test_reset_sweep();
+    test_now = -1;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "ahb") begin
-      test_ahb();
-      finish_run();
-    end
+    int index;
+    index = test_index("ahb");
+    wait (test_now == index);
+    test_ahb();
+    test_now = -1;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "capture_errors") begin
-      test_capture_errors();
-      finish_run();
-    end
+    int index;
+    index = test_index("capture_errors");
+    wait (test_now == index);
+    test_capture_errors();
+    test_now = -1;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "tones") begin
-      test_tones();
-      finish_run();
-    end
+    int index;
+    index = test_index("tones");
+    wait (test_now == index);
+    test_tones();
+    test_now = -1;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "long_capture") begin
-      test_long_capture();
-      finish_run();
-    end
+    int index;
+    index = test_index("long_capture");
+    wait (test_now == index);
+    test_long_capture();
+    test_now = -1;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "registers") begin
-      test_registers();
-      finish_run();
-    end
+    int index;
+    index = test_index("registers");
+    wait (test_now == index);
+    test_registers();
+    test_now = -1;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "test_mode") begin
-      test_test_mode();
-      finish_run();
-    end
+    int index;
+    index = test_index("test_mode");
+    wait (test_now == index);
+    test_test_mode();
+    test_now = -1;
+  end
+
+  initial begin
+    int index;
+    index = test_index("status_sweep");
+    wait (test_now == index);
+    test_status_sweep();
+    test_now = -1;
   end
 
   // ---------------------------------------------------------------------------
@@ -2798,6 +3008,7 @@ module orx_cal_tb;
 
   initial begin : main
     real watchdog_us;
+    int  first;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2853,14 +3064,25 @@ module orx_cal_tb;
 
     $display("test %s, seed %0d, dsp_clk %0.4f ns, orx_clk %0.4f ns", test_name, seed,
              dsp_period_ns, orx_period_ns);
-    foreach (test_names[index])
-      if (test_name == test_names[index])
-        test_known = 1'b1;
-    if (!test_known) begin
-      fail($sformatf("unknown test %s", test_name));
-      finish_run();
+    first = 0;
+    for (int last = 0; last <= test_name.len(); last++) begin
+      if (last == test_name.len() || test_name[last] == ",") begin
+        test_list.push_back(test_name.substr(first, last - 1));
+        first = last + 1;
+      end
     end
-    test_started = 1'b1;
+    foreach (test_list[position]) begin
+      if (test_index(test_list[position]) < 0) begin
+        fail($sformatf("unknown test %s", test_list[position]));
+        finish_run();
+      end
+    end
+
+    foreach (test_list[position]) begin
+      test_now = test_index(test_list[position]);
+      wait (test_now < 0);
+    end
+    finish_run();
   end
 
 endmodule
