@@ -8,13 +8,13 @@ south edge, and the AHB fabric and the tester reach it on the west edge. The
 two copies are the same layout with the same views, and nothing passes
 between them, so everything below holds for either one.
 
-The clock latencies and skews, power and supply drop here come from run 13,
-the run of release 1.1. Its layout was built by make from a clean checkout,
+The clock latencies and skews, power and supply drop here come from run 14,
+the run of release 1.2. Its layout was built by make from a clean checkout,
 and ``make signoff RECORD=1`` passed on it (``SIGNOFF PASS``, 29 checks
 pass, and five have nothing to judge) with our own clock and cell checks,
 the netlist simulations and the views check passing beside it. The pin
 table, port slacks and scan chains are still run 05's (release 1.0), whose
-floorplan and pins release 1.1 keeps; each table says which run it is.
+floorplan and pins release 1.2 keeps; each table says which run it is.
 
 Outline and pins
 ----------------
@@ -135,7 +135,7 @@ clock to its interface registers at the block's port arrival plus the
 latency below. Any difference between the two comes out of the port budget,
 as setup on one side and hold on the other.
 
-.. list-table:: Mean clock arrival at the registers, run 13 (sign-off's clocks check, midway between early and late arrival), ps
+.. list-table:: Mean clock arrival at the registers, run 14 (sign-off's clocks check, midway between early and late arrival), ps
    :header-rows: 1
 
    * - Clock
@@ -145,37 +145,37 @@ as setup on one side and hold on the other.
      - FF
    * - ``dsp_clk``
      - ``func``, ``capture``
-     - 314.7
-     - 235.0
-     - 190.3
+     - 307.5
+     - 230.4
+     - 186.9
    * - ``orx_clk``
      - ``func``, ``capture``
-     - 257.7
-     - 191.1
-     - 154.1
+     - 268.3
+     - 198.9
+     - 159.9
    * - ``hclk``
      - ``func``
-     - 217.8
-     - 160.9
-     - 129.3
+     - 203.6
+     - 150.8
+     - 121.5
    * - ``scan_clk``
      - ``shift``
-     - 419.8
-     - 318.2
-     - 260.7
+     - 424.7
+     - 322.3
+     - 264.5
    * - ``scan_clk`` (AHB side)
      - ``capture``
-     - 407.0
-     - 305.3
-     - 247.8
+     - 417.9
+     - 313.8
+     - 254.4
 
-In ``capture`` the fast clocks arrive within 0.21 ps of their ``func``
-figures. The registers on port paths stay close to the mean. In run 13 at SS
-the farthest was 8.1 ps from it on ``dsp_clk`` (46 port registers),
-10.3 ps on ``orx_clk`` (66), 7.9 ps on ``hclk`` (161) and 19.4 ps on
-``scan_clk`` in ``shift`` (292), against sign-off's bar of 5% of the period.
+In ``capture`` the fast clocks arrive within 0.25 ps of their ``func``
+figures. The registers on port paths stay close to the mean. In run 14 at SS
+the farthest was 14.1 ps from it on ``dsp_clk`` (46 port registers),
+6.0 ps on ``orx_clk`` (66), 7.0 ps on ``hclk`` (161) and 21.6 ps on
+``scan_clk`` in ``shift`` (291), against sign-off's bar of 5% of the period.
 
-.. list-table:: Earliest and latest sink, with the skew between them, run 13 (own clock checks on the final database with its SPEF, late arrival without derates), ps
+.. list-table:: Earliest and latest sink, with the skew between them, run 14 (own clock checks on the final database with its SPEF, late arrival without derates), ps
    :header-rows: 1
 
    * - Clock
@@ -187,51 +187,51 @@ the farthest was 8.1 ps from it on ``dsp_clk`` (46 port registers),
    * - ``dsp_clk``
      - ``func``, ``capture``
      - 4,761
-     - 304.7 to 342.9 (38.2)
-     - 225.5 to 256.4 (31.0)
-     - 181.1 to 208.5 (27.3)
+     - 293.4 to 340.9 (47.5)
+     - 217.9 to 253.1 (35.2)
+     - 175.4 to 204.3 (28.9)
    * - ``orx_clk``
      - ``func``, ``capture``
-     - 1,277
-     - 253.2 to 288.7 (35.5)
-     - 187.2 to 209.8 (22.7)
-     - 150.5 to 169.6 (19.1)
+     - 1,276
+     - 268.9 to 310.8 (41.9)
+     - 197.3 to 228.0 (30.7)
+     - 157.0 to 182.5 (25.5)
    * - ``hclk``
      - ``func``
-     - 212
-     - 218.2 to 243.3 (25.1)
-     - 161.6 to 177.6 (15.9)
-     - 128.8 to 141.5 (12.7)
+     - 213
+     - 199.8 to 232.3 (32.5)
+     - 148.0 to 170.8 (22.8)
+     - 119.3 to 138.0 (18.7)
    * - ``scan_clk``
      - ``shift``
      - 6,250
-     - 407.8 to 474.0 (66.2)
-     - 306.5 to 350.1 (43.6)
-     - 247.6 to 283.1 (35.5)
+     - 411.6 to 471.1 (59.6)
+     - 309.6 to 349.6 (40.1)
+     - 251.7 to 286.1 (34.5)
    * - ``scan_clk`` (AHB side)
      - ``capture``
-     - 212
-     - 407.8 to 449.9 (42.1)
-     - 306.5 to 328.5 (22.0)
-     - 247.6 to 261.9 (14.3)
+     - 213
+     - 414.3 to 471.1 (56.8)
+     - 311.4 to 344.3 (32.9)
+     - 252.6 to 275.8 (23.1)
 
 The limits are 350 ps of insertion on the fast clocks at SS and 80 ps of
-skew in each domain and mode. Run 13 (release 1.1) meets them: ``dsp_clk``
-reaches its latest sink, ``u_equalizer/coef_active[13]`` behind the
-coefficient clock gate, after 342.9 ps at SS, 7.1 ps inside the limit, and
-the skew of ``scan_clk`` in ``shift`` is 66.2 ps at SS. In ``shift`` the
-latest sink at SS is the lockup latch ``scan_lockup_5_3`` on the
-``orx_clk`` root. Slew at every input pin on a clock net (tree buffers,
-clock gates, lockup latches, SRAM clock pins and registers) is at most
-55.9 ps at TT in run 13 (``u_tone_gen/rounded_q[13]``), 67.6 ps at SS and
-52.1 ps at FF. Run 05 (release 1.0) missed two limits at SS: ``dsp_clk``
-351.0 ps and shift skew 91.3 ps. A top that adds its own variation on the
-``dsp_clk`` port has those 7.1 ps at SS.
+skew in each domain and mode. Run 14 (release 1.2) meets them: ``dsp_clk``
+reaches its latest sink, ``u_dsp_regs/ref_freq0[30]`` behind the
+configuration clock gate, after 340.9 ps at SS, 9.1 ps inside the limit,
+and the skew of ``scan_clk`` in ``shift`` is 59.6 ps at SS. The latest
+``orx_clk`` sink at SS is the lockup latch ``scan_lockup_5_3``. Slew at
+every input pin on a clock net (tree buffers, clock gates, lockup latches,
+SRAM clock pins and registers) is at most 55.9 ps at TT in run 14
+(``clkbuf_leaf_10_dsp_core_clk/A``), 61.5 ps at SS and 54.5 ps at FF. Run
+05 (release 1.0) missed two limits at SS: ``dsp_clk`` 351.0 ps and shift
+skew 91.3 ps. A top that adds its own variation on the ``dsp_clk`` port
+has those 9.1 ps at SS.
 
 Besides the tree, each functional clock's port buffer drives the flops of
 its clock root: seven on ``dsp_clk``, seven on ``orx_clk`` and two on
-``hclk``, 25 to 27 ps from the pin at SS in run 05 (27.0 ps on ``dsp_clk``
-in run 13). These flops run on the
+``hclk``, 25 to 27 ps from the pin at SS in run 05 (26.7 ps on ``dsp_clk``
+in run 14). These flops run on the
 raw clock in all modes and are not in the scan chains.
 
 Resets
@@ -460,15 +460,15 @@ The block has one supply, VDD and VSS, at 0.7 V typical (0.63 V at SS).
 Sign-off measures power at TT on the final netlist with its parasitics, in
 ``func``, with the activity of the testbench's workload run (14.3 us).
 
-.. list-table:: Power on the workload, run 13 (sign-off's power check, TT), mW
+.. list-table:: Power on the workload, run 14 (sign-off's power check, TT), mW
    :header-rows: 1
 
    * - Part
      - Power
    * - Clock network
-     - 3.8
+     - 3.7
    * - Registers
-     - 6.3
+     - 6.2
    * - Logic
      - 14.1
    * - SRAMs, from their Liberty
@@ -493,7 +493,7 @@ M9 straps at least this densely, or the drop has to be computed again with
 the top's connections. ``make flow-feed`` writes the points, and they are
 committed as ``signoff/orx_cal.feed.toml``.
 
-.. list-table:: Static drop inside the block, run 13 (sign-off's ir check, TT, at 135.3 mW)
+.. list-table:: Static drop inside the block, run 14 (sign-off's ir check, TT, at 135.3 mW)
    :header-rows: 1
 
    * - Rail
@@ -503,12 +503,12 @@ committed as ``signoff/orx_cal.feed.toml``.
      - 2.57% (18.0 mV)
      - ``u_basis_acc/u_acc_mem[2]`` at (97.1, 63.6)
    * - VSS
-     - 2.37% (16.6 mV)
+     - 2.38% (16.6 mV)
      - ``u_basis_acc/u_acc_mem[3]`` at (105.7, 63.6)
 
 The limit is 3% a rail. Sign-off holds the supplies ideal at the feed
 points, so the drop of the SoC grid and bumps up to those points adds to the
-block's drop. With run 13's figures, the SoC grid may drop at most the
+block's drop. With run 14's figures, the SoC grid may drop at most the
 chip's budget less 2.57% at the feed points over the block.
 
 SRAM models
@@ -650,26 +650,27 @@ these amounts, so it should keep them as margin there.
 Open items
 ----------
 
-Release 1.1 (run 13) passes sign-off and our own checks, and meets the two
+Release 1.2 (run 14) passes sign-off and our own checks, and meets the two
 clock limits that release 1.0 (run 05) missed: ``dsp_clk`` insertion
-(351.0 ps at SS in run 05, 342.9 ps in run 13) and shift skew (91.3 ps at
-SS in run 05, 66.2 ps in run 13). Hold in ``shift`` is +10.2 ps at FF.
+(351.0 ps at SS in run 05, 340.9 ps in run 14) and shift skew (91.3 ps at
+SS in run 05, 59.6 ps in run 14). Hold is +9.3 ps at FF in ``shift`` and
++9.4 ps in ``func`` and ``capture``; setup is +11.0 ps at SS.
 
 .. list-table:: Open items that concern the top
    :header-rows: 1
 
    * - Item
-     - Release 1.1 (run 13)
+     - Release 1.2 (run 14)
      - State
    * - ``dsp_clk`` insertion margin
-     - 342.9 ps at SS against 350 ps, at ``u_equalizer/coef_active[13]``
-       behind the coefficient clock gate, 7.1 ps inside the limit
+     - 340.9 ps at SS against 350 ps, at ``u_dsp_regs/ref_freq0[30]``
+       behind the configuration clock gate, 9.1 ps inside the limit
      - open: the aim of 10 ps for the top's own variation on the port is
        not met
    * - Port slacks through the views and the pin table
-     - the tables above are run 05's; run 13's views check passes in all
+     - the tables above are run 05's; run 14's views check passes in all
        six mode and corner pairs, within 4 ps or a known difference
-     - the run 13 figures of each class are not written here
+     - the run 14 figures of each class are not written here
    * - Tester protocol
      - the protocol's margins have not been checked against the routed
        clock trees

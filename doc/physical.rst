@@ -336,8 +336,9 @@ the routed layout disagree (run 07 tried both by hand, run 08 in make):
    the database passes unchanged (``5_4_eco``); otherwise the round repairs
    hold to 10 ps and routes every signal net again, as the first does. In
    run 13 it found ``scan_in[7]`` at +0.61 ps, added 11 delay cells, and
-   sign-off read +10.2 ps of hold at FF in every mode. Nothing measures the
-   second round's own route but sign-off.
+   sign-off read +10.2 ps of hold at FF in every mode. In run 14 neither
+   round found anything to repair. Nothing measures the second round's own
+   route but sign-off.
 
 Constraints
 -----------

@@ -150,3 +150,13 @@ reaches them.
      - 0
      - 10,444 um\ :sup:`2`
      - Release 1.1: ECO reads the SPEF for each corner, second ECO round on the first round's extraction; dsp_clk 342.9 ps at SS, clock-net input slew 55.9 ps at TT
+   * - 14
+     - fresh clone of e5bd61a, views efec7a3, sign-off at 6a42f3e
+     - GDS, views, full sign-off and own checks, ``SIGNOFF PASS``
+     - +11.0 ps
+     - 0
+     - +9.3 ps
+     - 0
+     - 0
+     - 10,422 um\ :sup:`2`
+     - Release 1.2: RTL release 3 (``CAP_STATUS.ACCUMULATING`` from the start cycle), size bar 75,000 logic cells (72,402); both ECO rounds unchanged; dsp_clk 340.9 ps at SS
