@@ -26,6 +26,15 @@ current::
 ``gatesim`` took 1,388 s and 1,200 s of the two sign-off runs, since the
 registers run now simulates 300 us.
 
+The README and records of this run were committed (``54c11fa``), the clone
+pulled them, and the release bars ran there on the same build; the commit
+is tagged ``v1.2``::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS orx_cal: 30 passed; not applicable: frozen, antenna, levels, faults
+
+in 1,233 s with twelve jobs.
+
 .. image:: img/r14_final.png
    :width: 600
 

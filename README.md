@@ -12,7 +12,8 @@ and 4 accumulation register files.
 
 ![Routed block by unit, run 14 (release 1.2)](runs/img/r14_final.png)
 
-**Release 1.2** is signed off on run 14's layout, with RTL release 3, in
+**Release 1.2** is the commit tagged `v1.2` (`54c11fa`), signed off on run
+14's layout, with RTL release 3, in
 which `CAP_STATUS.ACCUMULATING` is set from the cycle in which the
 accumulator takes its start (the cycle in which `DONE` is set). Run 14 is a
 fresh clone of `e5bd61a` with an empty build folder; its views were
@@ -20,7 +21,10 @@ committed (`efec7a3`), and `make signoff RECORD=1` at `6a42f3e`, on the
 same clone and build, gave `SIGNOFF PASS` (29 passed; `frozen`, `antenna`,
 `levels`, `faults` and `record` not applicable) with our own checks passing
 beside it. It meets every target of the specification and the clock-net
-slew target; `runs/r14_cap_status.rst` records it. The same build passed
+slew target. The release bars (`signoff run signoff/orx_cal.toml
+--release`) passed at the tagged commit on the same build (`SIGNOFF PASS`,
+30 passed, `record` 16 of 16, 1,233 s); `runs/r14_cap_status.rst` records
+both. The same build passed
 sign-off at `efec7a3` too, where our own checks failed on their own clock
 slew fault, which `6a42f3e` mends.
 
@@ -141,8 +145,9 @@ across a hierarchy does not apply to it.
 ## What is closed
 
 - Frozen RTL (`rtl/FROZEN`, checked by `make test`), release 3 of the RTL.
-- Release 1.2: run 14 from a fresh clone, `make signoff RECORD=1` at
-  `6a42f3e` gives `SIGNOFF PASS` and the own checks pass; every target of
+- Release 1.2 (tag `v1.2`): run 14 from a fresh clone, `make signoff
+  RECORD=1` at `6a42f3e` gives `SIGNOFF PASS` and the own checks pass, and
+  the release bars pass at `54c11fa`; every target of
   the specification is met with the figures in the table above.
 - `CAP_STATUS.ACCUMULATING` is set from the cycle in which `DONE` is set
   for a capture that is accumulated (`e5bd61a`). The bench's `status_sweep`
