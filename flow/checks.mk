@@ -73,7 +73,7 @@ flow-clock-fault: $(FLOW_CHECK_REPORTS)/clocks_func_ss.txt
 		&& grep "^skew .* func ss dsp_clk " $(FLOW_FAULT_REPORTS)/slow_leaf.txt | grep -F "MISS  $$sink against"
 	awk '$$1 == "dsp_clk" && $$2 ~ /^[0-9]+$$/ { latest[FILENAME] = $$3 } \
 		END { exit !(latest[ARGV[2]] >= latest[ARGV[1]] + 100) }' $< $(FLOW_FAULT_REPORTS)/clocks_func_ss.txt
-	CHECK_PLACED=$(FLOW_CHECK_DB) CHECK_REPORT=$< CHECK_FAULTY=$(FLOW_RESULTS)/$(FLOW_SLEW_FAULT).odb \
+	CHECK_PLACED=$(FLOW_CHECK_DB) CHECK_FAULTY=$(FLOW_RESULTS)/$(FLOW_SLEW_FAULT).odb \
 		CHECK_PINS=$(FLOW_FAULT_REPORTS)/weak_leaf_pins.txt \
 		openroad -no_init -no_splash -exit -threads 1 tests/faults/clock_weak_leaf.tcl > $(FLOW_LOGS)/slew_fault.log 2>&1
 	FLOW_MODE=func FLOW_CORNER=tt FLOW_STAGE=$(FLOW_SLEW_FAULT) FLOW_SPEF=$(FLOW_CHECK_SPEF) \

@@ -1048,12 +1048,17 @@ module orx_cal_tb;
 
   // The rx stream is paused while the start is made pending, so the marked
   // sample is the first one driven afterwards.
-  task automatic capture_start_aligned(output int mark);
+  // rx stream held, start pending
+  task automatic start_pending();
     word_t status;
     rx_run = 1'b0;
     repeat (4) @(posedge orx_clk);
     reg_write(CAP_START, 32'h1);
     reg_poll(ORX_STATUS, 32'h1, 32'h1, 20, 1, "start pending", status);
+  endtask
+
+  task automatic capture_start_aligned(output int mark);
+    start_pending();
     mark = rx_sent.size();
     rx_run = 1'b1;
   endtask
@@ -1673,13 +1678,9 @@ module orx_cal_tb;
   // an hclk edge, within 0.1 ns. Returns the mark and that register edge.
   task automatic capture_start_phased(real phase_ns, real orx_ns, output int mark,
                                       output realtime last_edge);
-    word_t status;
     realtime next_edge;
     real offset;
-    rx_run = 1'b0;
-    repeat (4) @(posedge orx_clk);
-    reg_write(CAP_START, 32'h1);
-    reg_poll(ORX_STATUS, 32'h1, 32'h1, 20, 1, "start pending", status);
+    start_pending();
     do begin
       @(negedge orx_clk);
       next_edge = $realtime + orx_ns / 2.0;
