@@ -86,8 +86,8 @@ bench through `signoff run --only lock,design,bench`. CI (`.ci/run`) runs
 it in one lane, mutants and coverage in a second, and in a third the flow
 through global placement with its gate on constraints, supplies and macros,
 early sign-off on the placed database and the floorplan check. CI passed in
-480 s on a fresh clone of `73d09fb` with an empty HOME on 15 cores (601 s
-on `4725fbf` at nice 10 beside the flow), within its 20-minute aim.
+538 s on a fresh clone of `45a23f6` with an empty HOME on 15 cores (480 s
+on `73d09fb`), within its 20-minute aim.
 CI does not route.
 
 The full pass is
@@ -191,7 +191,8 @@ across a hierarchy does not apply to it.
   views' port slacks, SLVT share and utilization,
   the scan trace and shift, the four-state reset and the clock controller
   simulations of the final netlist.
-- CI within 20 minutes: 480 s on a fresh clone of `73d09fb` with an empty
+- CI within 20 minutes: 538 s on a fresh clone of `45a23f6` with an empty
+  HOME on 15 cores; 480 s on a fresh clone of `73d09fb` with an empty
   HOME on 15 cores; 601 s on a fresh clone of `4725fbf` with an empty
   HOME at nice 10 beside the flow; 567 s on a fresh clone of `917e496` with an empty
   HOME on 15 cores; 510 s on a fresh clone of `afd309e` with an empty
